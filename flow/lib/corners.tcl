@@ -23,3 +23,24 @@ proc flow_liberty {corner} {
     }
     return $libs
 }
+
+# Shift has paths of its own (scan inputs, scan_en to every SE and the
+# reset bypass) that func holds by case analysis, so every stage from the
+# tree on times it beside func at both corners. This adds the shift scenes,
+# reads both modes' constraints and leaves func current.
+proc flow_shift_scenes {} {
+    set_mode func
+    set_mode shift
+    foreach corner {SS FF} {
+        define_scene shift_$corner -mode shift -liberty [flow_liberty $corner]
+    }
+    flow_read_modes
+}
+
+# Reads both modes' constraints again, on a built tree or after an edit,
+# and leaves func current.
+proc flow_read_modes {} {
+    read_sdc -mode func $::env(FLOW_SDC)
+    read_sdc -mode shift [file dirname $::env(FLOW_SDC)]/$::env(FLOW_LEVEL)_shift.sdc
+    set_mode func
+}

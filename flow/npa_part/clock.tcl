@@ -126,14 +126,7 @@ foreach {ram branch} $ram_branches {
 # at both corners. From here on the port budgets count from the
 # registers' mean clock arrival.
 set ::clock_tree_built 1
-set_mode func
-set_mode shift
-foreach corner {SS FF} {
-    define_scene shift_$corner -mode shift -liberty [flow_liberty $corner]
-}
-read_sdc -mode func $::env(FLOW_SDC)
-read_sdc -mode shift $::env(FLOW_ROOT)/constraints/npa_part_shift.sdc
-set_mode func
+flow_shift_scenes
 
 # --------------------------------------------------------------------------
 # Repair

@@ -13,14 +13,7 @@ flow_load {SS FF}
 # Modes
 # --------------------------------------------------------------------------
 
-set_mode func
-set_mode shift
-foreach corner {SS FF} {
-    define_scene shift_$corner -mode shift -liberty [flow_liberty $corner]
-}
-read_sdc -mode func $::env(FLOW_SDC)
-read_sdc -mode shift $::env(FLOW_ROOT)/constraints/npa_part_shift.sdc
-set_mode func
+flow_shift_scenes
 
 set reports $::env(FLOW_BUILD)/reports
 set_routing_layers -signal $route_signal -clock $route_clock

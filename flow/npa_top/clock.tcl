@@ -77,15 +77,7 @@ foreach {pin root} $sram_clock_pins {
 # corners. From here on the port budgets count from the tree's mean
 # arrival.
 set ::clock_tree_built 1
-set_mode func
-set_mode shift
-foreach corner {SS FF} {
-    define_scene shift_$corner -mode shift -liberty [flow_liberty $corner]
-}
-set shift_sdc [file dirname $::env(FLOW_SDC)]/$::env(FLOW_LEVEL)_shift.sdc
-read_sdc -mode func $::env(FLOW_SDC)
-read_sdc -mode shift $shift_sdc
-set_mode func
+flow_shift_scenes
 
 estimate_parasitics -placement
 
@@ -149,8 +141,7 @@ global_connect
 # Port budgets on the built tree
 # --------------------------------------------------------------------------
 
-read_sdc -mode func $::env(FLOW_SDC)
-read_sdc -mode shift $shift_sdc
+flow_read_modes
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1

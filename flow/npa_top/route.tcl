@@ -15,15 +15,7 @@ flow_load {SS FF}
 # Shift has paths of its own (scan inputs, scan_en and the reset bypass)
 # that func leaves out, so it is timed and repaired beside func at both
 # corners.
-set_mode func
-set_mode shift
-foreach corner {SS FF} {
-    define_scene shift_$corner -mode shift -liberty [flow_liberty $corner]
-}
-set shift_sdc [file dirname $::env(FLOW_SDC)]/$::env(FLOW_LEVEL)_shift.sdc
-read_sdc -mode func $::env(FLOW_SDC)
-read_sdc -mode shift $shift_sdc
-set_mode func
+flow_shift_scenes
 source $::env(FLOW_ROOT)/flow/npa_top/axi_window.tcl
 
 # --------------------------------------------------------------------------
