@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: FORCE all clean ci lint sim model-run early check check-selftest equiv-part equiv-top \
+.PHONY: FORCE all clean ci lint sim model-run early check check-selftest equiv-part equiv-top sources \
         synth-part floorplan-part place-part cts-part route-part final-part abstract-part \
         synth-top floorplan-top place-top cts-top route-top final-top
 
@@ -285,6 +285,16 @@ check: $(PART)/3_place.odb
 # The check must refuse a layout that breaks the floorplan rules.
 check-selftest:
 	! python3 scripts/check_floorplan.py npa_part tests/cases/floorplan_bad.def tests/cases/floorplan_bad.def
+
+# --------------------------------------------------------------------------
+# Sign-off supply feed points
+# --------------------------------------------------------------------------
+
+# The generated sources follow the routed layouts' straps and die; they are
+# committed, so that a sign-off run needs no layout tool.
+sources: $(PART)/6_final.odb $(TOP)/6_final.odb
+	python3 scripts/feed_points.py build/npa_part/6_final.def signoff/npa_part_sources.toml
+	python3 scripts/bump_points.py build/npa_top/6_final.def signoff/npa_top_sources.toml
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -2,8 +2,12 @@
 # npa_top.toml: sign-off configuration of the top level
 # ==========================================================================
 
-include = "signoff/npa_top.limits.toml"
+include = ["signoff/npa_top.limits.toml", "signoff/npa_top_sources.toml"]
 design = "designs/npa_top.json"
+
+# The top holds four partitions and 52,000 cells of its own: every tool
+# gets three times its default time.
+patience = 3
 
 # axi_clk is core_clk divided by two outside the block, within -20 to +60 ps
 # of its edge.
