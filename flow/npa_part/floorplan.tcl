@@ -12,8 +12,8 @@ set block [flow_block]
 # Outline from the synthesized netlist
 # --------------------------------------------------------------------------
 
-# Cell area as it will be after the scan swap, plus spares and taps, at
-# the partition's utilization.
+# Cell area as it will be after the scan swap, plus spares, the growth to
+# the routed layout and taps, at the partition's utilization.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,7 +34,8 @@ set tap_master [$db findMaster $part_tap_master]
 set tap_area   [expr {[flow_um [$tap_master getWidth]] * $part_row_height}]
 set tap_share  [expr {$tap_area / ($part_row_height * 2 * $part_tap_distance)}]
 
-set core_area [expr {($cell_area * (1 + $part_spare_share) + $macro_area) / ($part_utilization - $tap_share)}]
+set core_area [expr {($cell_area * (1 + $part_spare_share) * (1 + $part_growth_share) + $macro_area) \
+                     / ($part_utilization - $tap_share)}]
 
 # The height is that of a 6:1 strip, or that of the SRAM column with the
 # channel below it and the band above it where that is more.

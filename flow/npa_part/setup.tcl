@@ -23,6 +23,11 @@ set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* DFFHQN*}
 
 set part_utilization   0.62
 set part_spare_share   0.02
+# Cell area grows from the scan netlist to the routed layout by hold
+# repair, the clock tree and the port and repair buffers: 14% in the
+# first routed partition (run part-24). The frozen outline allows for it,
+# so that the routed partition stands at the utilization above.
+set part_growth_share  0.14
 # Height against area: four partitions and end regions of about half a
 # partition's area make a 6:1 strip, so H = sqrt(0.75 A).
 set part_height_factor 0.75
