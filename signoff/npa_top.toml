@@ -71,6 +71,29 @@ gds = "build/npa_part/6_final.gds"
 lib = { SS = "build/npa_part/abstract/npa_part_SS.lib", TT = "build/npa_part/abstract/npa_part_TT.lib", FF = "build/npa_part/abstract/npa_part_FF.lib" }
 
 # --------------------------------------------------------------------------
+# Ports that the register map leaves unread or constant
+# --------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "addresses are byte addresses of 32-bit words and bits 1:0 are ignored (interface, section 4)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]",
+         "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+         "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+         "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]",
+         "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no writable field of the register map lies above bit 12, so the upper write data and its two strobes are never stored (interface, section 4)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, never EXOKAY or DECERR, so bit 0 of each response is always 0 (interface, section 4)"
+
+# --------------------------------------------------------------------------
 # Resets
 # --------------------------------------------------------------------------
 
