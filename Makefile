@@ -293,7 +293,7 @@ check-selftest:
 # The generated sources follow the routed layouts' straps and die; they are
 # committed, so that a sign-off run needs no layout tool.
 sources: $(PART)/6_final.odb $(TOP)/6_final.odb
-	python3 scripts/feed_points.py build/npa_part/6_final.def signoff/npa_part_sources.toml
+	python3 scripts/feed_points.py build/npa_part/6_final.def build/npa_top/6_final.def signoff/npa_part_sources.toml
 	python3 scripts/bump_points.py build/npa_top/6_final.def signoff/npa_top_sources.toml
 
 # --------------------------------------------------------------------------

@@ -7,7 +7,7 @@
 CHECKS := $(BUILD)/checks
 
 # Layout stages that the checks read
-CHECK_STAGE ?= 3_place
+CHECK_STAGE ?= 6_final
 SKEW_STAGE  ?= 4_cts
 FLAT_STAGE  ?= 6_final
 
