@@ -517,34 +517,56 @@ The first synthesis of ``npa_part`` at SS gave 19,822 cells, of which
 is a third of the planned 60,000 cells, because the lanes' products are
 narrow (12 x 12 and 16 x 12 bits) and the rows live in the SRAMs.
 
-The outline is derived from that netlist in the following table.
+The frozen outline is derived from that netlist in the following
+table. It counts the growth of cell area from the scan netlist to the
+routed layout, so that the routed partition stands at 62% with its
+spares.
 
 ==========================================  ===========  ========================================
 Term                                        Value        Source
 ==========================================  ===========  ========================================
 cell area after the scan swap               3,355 um2    DFFHQNx1-3 counted as SDFHx1-3
 spare allowance                             67 um2       2% of cell area
+growth to the routed layout                 479 um2      14% of the above: hold buffers, clock
+                                                         tree, port and repair buffers (run
+                                                         part-24)
 SRAMs                                       1,873 um2    8 x 8.36 x 28.0 um
 taps                                        0.2%         one 0.029 um2 tap cell per 50 um of row
-core at 62% utilization                     8,570 um2    (3,355 + 67 + 1,873) / (0.62 - 0.002)
-core height                                 110.16 um    SRAM column, band and channel, on a
+core at 62% utilization                     9,343 um2    (3,355 + 67 + 479 + 1,873) /
+                                                         (0.62 - 0.002)
+core height                                 112.32 um    SRAM column, band and channel, on a
                                                          2.16 um grid
-core width                                  78.19 um     core area / height, rounded up on a
-                                                         0.432 um grid (8,614 um2)
-die                                         79.92 x      core with 0.864 um and 1.08 um margins
-                                            112.32 um
+core width                                  83.38 um     core area / height, rounded up on a
+                                                         0.432 um grid (9,365 um2)
+die                                         85.10 x      core with 0.864 um and 1.08 um margins
+                                            114.48 um
 ==========================================  ===========  ========================================
 
 The height is set by the SRAMs, not by the strip. Each lane's three row
 SRAMs stand in one column of 84.0 um, and the two columns stand back to
 back on the centre line. The SRAMs block M1 to M4, so every wire between
 the two halves passes above or below them: a band of 16 um above the
-columns, which also holds the noise front end, and a channel of 8.64 um
+columns, which also holds the noise front end, and a channel of 10.80 um
 below them, next to the read-back pins. The column, its 1.08 um halo,
-the band and the channel need 109.7 um. A 6:1 strip of the measured area
-would be 80 um tall, so the top keeps its 6:1 outline with longer end
-regions. The grid steps (2.16 um in y, 0.432 um in x) put the
+the band and the channel need 111.9 um. At 8.64 um the channel left 18
+gcell edges short of horizontal tracks at the SRAM columns' edges in
+the first global route of this outline. A 6:1 strip of the measured
+area would be 80 um tall, so the top keeps its 6:1 outline with longer
+end regions. The grid steps (2.16 um in y, 0.432 um in x) put the
 partition's pins on the top's M4 and M5 tracks.
+
+The strip follows from the partition. Its core is one row taller than a
+partition, with one row more above and below, and its width is six
+times its height on the 0.432 um grid. The frozen outline is given in
+the following table.
+
+==================  ====================  ==========================================
+Outline             Die (um)              Note
+==================  ====================  ==========================================
+``npa_part``        85.104 x 114.480      core 83.376 x 112.320 um
+``npa_top``         691.632 x 115.290     partitions at x = 167.184, 262.224,
+                                          357.288 and 452.328 um, channels 9.936 um
+==================  ====================  ==========================================
 
 11.2 Partition port budgets
 ---------------------------

@@ -34,3 +34,6 @@ part-23,npa_part,final,22.0,0.0,11.9,0,0,5744.4,25722,part-05-route-closure.rst
 part-24,npa_part,final,22.0,0.0,11.9,0,0,5744.4,25722,signoff-part-01.rst
 top-10,npa_top,place,42.9,0.0,-48.2,,,,44322,top-04-routed-views.rst
 top-11,npa_top,final,19.4,0.0,9.0,0,0,,51878,top-04-routed-views.rst
+part-25,npa_part,route,,,,18,,,,part-06-frozen-outline.rst
+part-26,npa_part,final,35.6,0.0,12.8,0,0,5723.5,25588,part-06-frozen-outline.rst
+top-12,npa_top,final,17.9,0.0,3.2,0,0,50093.0,51152,part-06-frozen-outline.rst
