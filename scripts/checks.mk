@@ -2,7 +2,7 @@
 # checks.mk: the project's own checks beside the sign-off command
 # ==========================================================================
 
-.PHONY: checks check-scan check-reset-x check-slvt check-util check-skew flat-timing checks-selftest
+.PHONY: checks check-scan check-reset-x check-slvt check-util check-skew flat-timing check-top-ir checks-selftest
 
 CHECKS := $(BUILD)/checks
 
@@ -11,7 +11,7 @@ CHECK_STAGE ?= 6_final
 SKEW_STAGE  ?= 4_cts
 FLAT_STAGE  ?= 6_final
 
-checks: check-scan check-reset-x check-slvt check-util check-skew flat-timing
+checks: check-scan check-reset-x check-slvt check-util check-skew flat-timing check-top-ir
 
 # Limits. The specification budgets the accumulate loop's OCV on a 400 ps
 # insertion delay and gives no skew figure. Skew is held to 5% of each
@@ -122,6 +122,28 @@ flat-timing:
 	@python3 scripts/check_flat.py flat_timing $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).txt)
 
 # --------------------------------------------------------------------------
+# Static drop of the top's grid
+# --------------------------------------------------------------------------
+
+# The sign-off command refuses the top's power and drop checks, because
+# the register files named in its limits sit inside the partitions. This
+# session feeds the top's grid at the bump points alone and loads each
+# partition with the power of its own sign-off run. The limit is the
+# top's share of 3% a rail.
+TOP_IR       := $(CHECKS)/top_ir
+TOP_IR_LIMIT := --limit-pct 2.25
+
+check-top-ir:
+	@mkdir -p $(TOP_IR)
+	@rm -f $(TOP_IR)/ir.txt
+	@if [ -f $(TOP)/$(CHECK_STAGE).odb ]; then \
+	    ( $(call stage_env,npa_top) FLOW_INPUT=$(TOP)/$(CHECK_STAGE).odb FLOW_OUTPUT=$(TOP_IR)/ir \
+	      $(call layout,scripts/top_ir.tcl,$(TOP_IR)/ir.log) ) || true; \
+	fi
+	@python3 scripts/check_top_ir.py ir_npa_top $(TOP_IR)/ir.txt $(TOP_IR_LIMIT) \
+	    --database $(TOP)/$(CHECK_STAGE).odb
+
+# --------------------------------------------------------------------------
 # Each check refuses a bad input
 # --------------------------------------------------------------------------
 
@@ -144,3 +166,5 @@ checks-selftest: $(CHECKS)/cells.v
 	@$(call expect_fail,skew_npa_top,python3 scripts/check_clocks.py skew_npa_top tests/cases/clock_tree_skewed.txt \
 	    $(CLOCK_LIMITS))
 	@$(call expect_fail,flat_timing,python3 scripts/check_flat.py flat_timing tests/cases/flat_timing_negative.txt)
+	@$(call expect_fail,ir_npa_top,python3 scripts/check_top_ir.py ir_npa_top tests/cases/top_ir_high.txt \
+	    $(TOP_IR_LIMIT))
