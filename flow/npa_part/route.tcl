@@ -58,7 +58,9 @@ detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose
 
 # The global routes misjudge the lane trunks of the clock tree by tens of
 # ps either way, and detailed routing moves the select and reset fanouts
-# further. The last repair therefore works on extracted wires, and its few
+# further. A few buffer-to-buffer nets across the south channel also leave
+# it and run round the SRAM columns, about 200 um, which breaks the slew
+# limit. The last repair therefore works on extracted wires, and its few
 # changes are routed in place.
 set eco_setup_margin 10
 set eco_hold_margin  10
@@ -71,8 +73,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     read_spef $eco_parasitics
     set setup [worst_slack -max]
     set hold  [worst_slack -min]
-    puts [format "route: extracted, round %d, setup %.1f ps, hold %.1f ps" $round $setup $hold]
-    if {$setup >= 0 && $hold >= 0} {
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    puts [format "route: extracted, round %d, setup %.1f ps, hold %.1f ps, %d slew and %d load misses" \
+        $round $setup $hold $slews $loads]
+    if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0} {
         break
     }
     global_route -start_incremental
