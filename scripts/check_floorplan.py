@@ -185,11 +185,16 @@ def check_utilization(results, settings, design, sizes, stage):
     core_area = (die[2] - die[0] - 2 * float(settings["part_core_margin_x"])) * \
                 (die[3] - die[1] - 2 * float(settings["part_core_margin_y"]))
     target = 100 * float(settings["part_utilization"])
-    share = 100 * (std * (1 + float(settings["part_spare_share"])) + tap + macro) / core_area
+    spares = 1 + float(settings["part_spare_share"])
     if stage == "floorplan":
+        # The outline allows for the growth to the routed layout.
+        growth = 1 + float(settings.get("part_growth_share", 0))
+        share = 100 * (std * spares * growth + tap + macro) / core_area
         results.item("utilization", abs(share - target) <= 1.0,
-                     "%.1f%% of the core with the spare allowance, target %.0f%% +-1" % (share, target))
+                     "%.1f%% of the core with the spare and growth allowances, target %.0f%% +-1"
+                     % (share, target))
     else:
+        share = 100 * (std * spares + tap + macro) / core_area
         results.item("utilization_placed", share <= target + 8.0,
                      "%.1f%% after repair, at most %.0f%%" % (share, target + 8.0))
 

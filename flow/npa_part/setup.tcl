@@ -41,15 +41,16 @@ set part_core_margin_y 1.08
 # Row SRAMs stand in two columns back to back on the centre line, between
 # a north band for the front end and a south channel, which carry the
 # wires between the halves. The taps SRAMs stand at the outer edges, north.
-# The south channel is five rows of the y grid: at four, global routing of
-# the wider outline ended with 18 edges short of horizontal tracks there,
-# all at the two SRAM columns' edges.
+# The south channel carries most wires between the halves on M2 and M4
+# alone. At 10.80 um, detailed routing sent buffer-to-buffer nets about
+# 200 um round the SRAM columns (555 ps of slew, 204 ps of setup lost), so
+# it is six steps of the y grid.
 set part_lane_pattern  {lane[^0-9]*([01])}
 set part_taps_pattern  {*tap*}
 set part_halo_x        2.16
 set part_halo_y        1.08
 set part_band_height   16.0
-set part_south_channel 10.80
+set part_south_channel 12.96
 
 set part_tap_master    TAPCELL_ASAP7_75t_R
 set part_tap_distance  25.0
