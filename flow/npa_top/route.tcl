@@ -66,20 +66,53 @@ foreach scene {SS FF shift_SS shift_FF} {
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 
 # --------------------------------------------------------------------------
+# Repair on extracted wires
+# --------------------------------------------------------------------------
+
+# On top-13 the extracted wires read 5.2 ps of hold short at FF on a
+# core_clk to axi_clk path that the global routes had passed, so a few
+# rounds repair on extracted wires and route their changes in place.
+# Extraction drops the router's patches from the database, so each
+# routed database is written first.
+set eco_setup_margin 10
+set eco_hold_margin  5
+set eco_rounds       3
+
+for {set round 0} {$round <= $eco_rounds} {incr round} {
+    if {$round > 0} {
+        global_route -start_incremental
+        repair_design
+        repair_timing -setup -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $eco_hold_margin
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+    }
+    flow_save
+    extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
+    write_spef $::env(FLOW_OUTPUT).spef
+    read_spef $::env(FLOW_OUTPUT).spef
+    set clean 1
+    foreach scene {SS FF shift_SS shift_FF} {
+        set setup [worst_slack -max -scene $scene]
+        set hold  [worst_slack -min -scene $scene]
+        puts [format "route: extracted, round %d, %s setup %.1f ps, hold %.1f ps" $round $scene $setup $hold]
+        if {$setup < 0 || $hold < 0} {
+            set clean 0
+        }
+    }
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    puts [format "route: extracted, round %d, %d slew and %d load misses" $round $slews $loads]
+    if {$clean && $slews == 0 && $loads == 0} {
+        break
+    }
+}
+
+# --------------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------------
 
-# Extraction drops the router's patches from the database, so the routed
-# database is written first.
-flow_save
-
-extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
-write_spef $::env(FLOW_OUTPUT).spef
-read_spef $::env(FLOW_OUTPUT).spef
-foreach scene {SS FF shift_SS shift_FF} {
-    puts [format "route: extracted, %s setup %.1f ps, hold %.1f ps" $scene \
-        [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-}
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 flow_report 5_route
