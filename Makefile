@@ -9,7 +9,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: FORCE all clean ci lint sim model-run early check check-selftest equiv-part equiv-top sources \
-        synth-part floorplan-part place-part cts-part route-part final-part abstract-part \
+        synth-part floorplan-part place-part cts-part route-part final-part abstract-part trial-change1 \
         synth-top floorplan-top place-top cts-top route-top final-top
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -155,6 +155,13 @@ $(PART)/abstract/npa_part_%.lib: $(PART)/abstract.stamp $(PART)/abstract/npa_par
 	$(call layout,flow/npa_part/abstract.tcl,$(PART)/logs/abstract_$*.log)
 
 $(PART)/abstract/npa_part.lef: $(PART)/abstract/npa_part_SS.lib
+
+# Change 1 of the B-stepping tried on a copy of the routed partition, for
+# the setup margin that revision A must leave on the L0 adder
+trial-change1: $(PART)/6_final.odb
+	@mkdir -p $(PART)/trial_change1
+	$(call stage_env,npa_part) FLOW_INPUT=$(PART)/6_final.odb FLOW_OUTPUT=$(PART)/trial_change1/6_final \
+	$(call layout,flow/npa_part/trial_change1.tcl,$(PART)/trial_change1/trial_change1.log)
 
 # --------------------------------------------------------------------------
 # npa_top
