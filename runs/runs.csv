@@ -37,3 +37,6 @@ top-11,npa_top,final,19.4,0.0,9.0,0,0,,51878,top-04-routed-views.rst
 part-25,npa_part,route,,,,18,,,,part-06-frozen-outline.rst
 part-26,npa_part,final,35.6,0.0,12.8,0,0,5723.5,25588,part-06-frozen-outline.rst
 top-12,npa_top,final,17.9,0.0,3.2,0,0,50093.0,51152,part-06-frozen-outline.rst
+part-27,npa_part,final,-132.5,-1491.5,12.8,0,0,,,signoff-part-02.rst
+part-28,npa_part,final,31.4,0.0,8.8,0,0,5672.5,24651,part-06-frozen-outline.rst
+top-13,npa_top,final,21.5,0.0,-5.2,0,0,50062.5,51852,part-06-frozen-outline.rst
