@@ -80,7 +80,9 @@ runs are named as in the test plan of the testbench.
      - Serious
      - Each bump is modelled as points on the M9 straps under its 16-um
        pad; the split is revisited once after the first power run.
-     - First sign-off power and IR runs at both levels.
+     - Top drop 1.74% (VDD) and 1.46% (VSS) at the bump points by the
+       own check on top-14, the sign-off command's own top check being
+       stopped; split revisited to 1.0% and 2.0% (section 11.7).
    * - R8
      - Fed over its whole M5 pins, a partition shows no drop along its
        straps, and the top's abstract has no resistance there.
@@ -169,7 +171,9 @@ below. They are numbered N1 to N5.
      - Revision A leaves setup margin on the L0 carry path equal to a
        trial change 1 on routed spares; holding it is a condition of the
        RTL freeze (section 10).
-     - Trial change 1 on the first routed partition; not yet run.
+     - Trial change 1 on the frozen partition (part-28): +17.3 ps and
+       +18.4 ps into the valid registers at SS; on part-24 lane 1 missed
+       by 10.2 ps (section 10).
    * - N5
      - After a core reset the detector's predictor table keeps old rows
        while the engine's tables are zero, for up to 256 sectors.

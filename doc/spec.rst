@@ -485,8 +485,8 @@ next to the engine-side edge.
 
 Partitions route on M1 to M5 and their grid ends on M5. The top routes
 signals on M1 to M7 and runs its grid on M8 and M9. The static IR drop
-limit of 3% a rail is split as 0.75% inside a partition and 2.25% at the
-top.
+limit of 3% a rail is split as 1.0% inside a partition and 2.0% at the
+top (section 11.7).
 
 10. B-stepping
 ==============
@@ -502,6 +502,35 @@ valid bit, which holds the write enable and the forward select, in
 under 30 gates a partition. Revision A must leave setup margin on the
 L0 carry path for it. The margin is the delay of a trial change 1 on
 routed spares, and holding it is a condition of the RTL freeze.
+
+The trial (``make trial-change1``) was run on the frozen partition (run
+part-28). It builds change 1 from six cells of the spare group nearest
+each lane's valid register, 4 to 8 um away, routes only the touched
+nets, and leaves the setup slack at SS given in the following table.
+No instance is added or moved, and no router violation is left.
+
+===============================  ==========  ==========
+Slack at SS (func)               Lane 0      Lane 1
+===============================  ==========  ==========
+into the valid register          +17.3 ps    +18.4 ps
+L0 adder's top bit, before       +74.7 ps    +72.3 ps
+L0 adder's top bit, after        +38.9 ps    +34.2 ps
+delay from the sum bit           52.8 ps     45.8 ps
+===============================  ==========  ==========
+
+The margin holds. On the first routed outline (run part-24) lane 1's
+valid register stood 51 um from the adder's top bit and the trial left
+-10.2 ps, so the margin depends on that distance and is measured again
+on every routed revision A.
+
+10.1 RTL freeze
+---------------
+
+The RTL of revision A is frozen. The frozen sources are those of
+``rtl/`` as last changed in commit ``b859966``, and the frozen outline
+is given in section 11.1. After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test, and the B-stepping
+changes are made against these sources.
 
 Change 2 rounds the solver's taps (section 5.5), in about 25 gates at
 the top.
@@ -534,23 +563,25 @@ SRAMs                                       1,873 um2    8 x 8.36 x 28.0 um
 taps                                        0.2%         one 0.029 um2 tap cell per 50 um of row
 core at 62% utilization                     9,343 um2    (3,355 + 67 + 479 + 1,873) /
                                                          (0.62 - 0.002)
-core height                                 112.32 um    SRAM column, band and channel, on a
+core height                                 114.48 um    SRAM column, band and channel, on a
                                                          2.16 um grid
-core width                                  83.38 um     core area / height, rounded up on a
-                                                         0.432 um grid (9,365 um2)
-die                                         85.10 x      core with 0.864 um and 1.08 um margins
-                                            114.48 um
+core width                                  81.65 um     core area / height, rounded up on a
+                                                         0.432 um grid (9,347 um2)
+die                                         83.38 x      core with 0.864 um and 1.08 um margins
+                                            116.64 um
 ==========================================  ===========  ========================================
 
 The height is set by the SRAMs, not by the strip. Each lane's three row
 SRAMs stand in one column of 84.0 um, and the two columns stand back to
 back on the centre line. The SRAMs block M1 to M4, so every wire between
 the two halves passes above or below them: a band of 16 um above the
-columns, which also holds the noise front end, and a channel of 10.80 um
+columns, which also holds the noise front end, and a channel of 12.96 um
 below them, next to the read-back pins. The column, its 1.08 um halo,
-the band and the channel need 111.9 um. At 8.64 um the channel left 18
-gcell edges short of horizontal tracks at the SRAM columns' edges in
-the first global route of this outline. A 6:1 strip of the measured
+the band and the channel need 114.0 um. Narrower channels failed on the
+frozen area: at 8.64 um global routing left 18 gcell edges short of
+horizontal tracks at the SRAM columns' edges, and at 10.80 um detailed
+routing sent nets about 200 um round the columns (runs part-25 and
+part-27). A 6:1 strip of the measured
 area would be 80 um tall, so the top keeps its 6:1 outline with longer
 end regions. The grid steps (2.16 um in y, 0.432 um in x) put the
 partition's pins on the top's M4 and M5 tracks.
@@ -563,9 +594,9 @@ the following table.
 ==================  ====================  ==========================================
 Outline             Die (um)              Note
 ==================  ====================  ==========================================
-``npa_part``        85.104 x 114.480      core 83.376 x 112.320 um
-``npa_top``         691.632 x 115.290     partitions at x = 167.184, 262.224,
-                                          357.288 and 452.328 um, channels 9.936 um
+``npa_part``        83.376 x 116.640      core 81.648 x 114.480 um
+``npa_top``         704.592 x 117.450     partitions at x = 177.552, 270.864,
+                                          364.200 and 457.512 um, channels 9.936 um
 ==================  ====================  ==========================================
 
 11.2 Partition port budgets
@@ -640,9 +671,9 @@ logic share                       about 690  select, adder and the valid bit's g
 ================================  =========  =====================================
 
 Run part-08 placed the loop with 122.8 ps of slack, and the top bit of
-L0 with 66.6 ps. The latter is the margin that change 1 of the
-B-stepping uses (section 10), and it is to be measured again on the
-routed partition with a trial change 1.
+L0 with 66.6 ps. On the frozen partition (run part-28) the top bit of
+L0 has 74.7 ps (lane 0) and 72.3 ps (lane 1) routed and extracted, of
+which a trial change 1 uses 36 to 38 ps (section 10).
 
 11.5 Sector gap
 ---------------
@@ -677,17 +708,36 @@ the data, against the limit of 6,000.
 11.7 IR drop split and feed model
 ---------------------------------
 
-The limit of 3% a rail is split as 0.75% inside a partition and 2.25% at
-the top, because the drops of the two levels add. The top is fed from
-the SoC bumps at a 50-um pitch for each rail, each bump modelled as
-points on the M9 straps under its 16-um pad. A partition is fed in its
-own sign-off only at the via stacks where the top's M8 straps cross its
-M5 straps, so that the drop along those straps is counted. In partition
-coordinates the M8 straps cross at y = 4.682 + 5.4k um (VDD) and
-y = 1.982 + 5.4k um (VSS). A first estimate of the top's drop from the
-placed top, with the layout tool's own layer resistances and 40 mW a
-partition, was 0.53% on VDD and 0.43% on VSS. It is an estimate only,
-and the split is revisited once after the first sign-off power runs.
+The limit of 3% a rail is shared between a partition and the top,
+because the drops of the two levels add. The top is fed from the SoC
+bumps at a 50-um pitch for each rail, each bump modelled as points on
+the M9 straps under its 16-um pad. Over the strip the bumps stand in
+two rows, 25 um either side of the die's horizontal centre line, in
+columns 25 um apart that alternate VDD and VSS, centred on the die. Each
+pad feeds its rail at its centre line and 7 um either side on every M9
+strap of that rail that lies wholly under it, which gives 28 pads a rail
+on the frozen strip. A partition is fed in its own sign-off only at the
+via stacks where the top's M8 straps cross its M5 straps, so that the
+drop along those straps is counted. In partition coordinates the M8
+straps cross at y = 4.682 + 5.4k um (VDD) and y = 1.982 + 5.4k um (VSS).
+
+The first split gave 0.75% to a partition and 2.25% to the top. It was
+revisited once, after the first power runs of both levels on the frozen
+outline, whose figures are given in the following table.
+
+=========================================  ===========  ===========  ==========================
+Drop at SS                                 VDD          VSS          Run
+=========================================  ===========  ===========  ==========================
+partition, at its via-stack feeds          0.94%        0.90%        signoff-part-03
+top, at the partitions' supply terminals   1.52%        1.39%        own check on top-14
+top, worst (a coefficient SRAM, a cell)    1.74%        1.46%        own check on top-14
+sum at a partition                         2.46%        2.29%
+=========================================  ===========  ===========  ==========================
+
+The split is therefore 1.0% inside a partition and 2.0% at the top. The
+top's figures rest on the layout tool's default activity for the top's
+own cells, which put them at 78 mW, and on 67.9 mW a partition from its
+sign-off workload.
 
 11.8 Clock trees
 ----------------

@@ -40,3 +40,4 @@ top-12,npa_top,final,17.9,0.0,3.2,0,0,50093.0,51152,part-06-frozen-outline.rst
 part-27,npa_part,final,-132.5,-1491.5,12.8,0,0,,,signoff-part-02.rst
 part-28,npa_part,final,31.4,0.0,8.8,0,0,5672.5,24651,part-06-frozen-outline.rst
 top-13,npa_top,final,21.5,0.0,-5.2,0,0,50062.5,51852,part-06-frozen-outline.rst
+top-14,npa_top,final,21.5,0.0,10.3,0,0,50062.5,52099,part-06-frozen-outline.rst

@@ -43,8 +43,12 @@ Four buffer-to-buffer nets that the route stage's repair added across
 the south channel were routed round the SRAM columns instead, about
 200 um each, and their loads saw up to 555 ps of slew against 320 ps.
 The flow's own electrical report of the final stage listed them, but its
-repair rounds on extracted wires ran only on negative slack. They now
-also run on any slew or load miss (run part-27).
+repair rounds on extracted wires ran only on negative slack. With those
+rounds also run on slew and load misses (run part-27), the first
+extraction after detailed routing read -204 ps of setup and 24 slew
+misses, and four rounds ended at -132.5 ps: the detours, not the repair,
+were the cause. The south channel was then made 12.96 um tall (run
+part-28), and the first extraction read +31.4 ps with no slew miss.
 
 The IR drop is within the partition's 1.0% of the revisited split
 (specification, section 11.7), and stays open against the locked 0.75%.
