@@ -129,9 +129,10 @@ flat-timing:
 # the register files named in its limits sit inside the partitions. This
 # session feeds the top's grid at the bump points alone and loads each
 # partition with the power of its own sign-off run. The limit is the
-# top's share of 3% a rail.
+# top's share of 3% a rail after the revisited split (specification,
+# section 11.7).
 TOP_IR       := $(CHECKS)/top_ir
-TOP_IR_LIMIT := --limit-pct 2.25
+TOP_IR_LIMIT := --limit-pct 2.0
 
 check-top-ir:
 	@mkdir -p $(TOP_IR)
