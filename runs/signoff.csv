@@ -1,15 +1,29 @@
 name,figure,value
 npa_part,bench_cycles,15960
 npa_part,bench_lane_samples_per_cycle,1
-npa_part,cell_area_um2,3871.81
-npa_part,core_area_um2,8613.63
-npa_part,die_area_um2,8976.61
+npa_part,cell_area_um2,3799.85
+npa_part,core_area_um2,9347.06
+npa_part,die_area_um2,9724.98
 npa_part,excepted_endpoints,8
 npa_part,exceptions,5
-npa_part,hold_slack_ns,0.011483
+npa_part,hold_slack_ns,0.009115
 npa_part,period_ns,0.8474
-npa_part,power_mw,68.1037
-npa_part,setup_slack_ns,0.025285
+npa_part,power_mw,67.9425
+npa_part,setup_slack_ns,0.034714
 npa_part,synth_cells,19814
 npa_part,timed_endpoints,22643
-npa_part,wire_length_um,172514
+npa_part,wire_length_um,164087
+npa_top,bench_cycles,15960
+npa_top,bench_lane_samples_per_cycle,1
+npa_top,cell_area_um2,7346.98
+npa_top,core_area_um2,82373.9
+npa_top,die_area_um2,82754.3
+npa_top,excepted_endpoints,42
+npa_top,exceptions,7
+npa_top,hold_slack_ns,0.010034
+npa_top,max_delays_ns,0.8474
+npa_top,period_ns,0.8474
+npa_top,setup_slack_ns,0.026211
+npa_top,synth_cells,33228
+npa_top,timed_endpoints,44115
+npa_top,wire_length_um,418990
