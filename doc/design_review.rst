@@ -41,8 +41,10 @@ runs are named as in the test plan of the testbench.
      - Clock gates are forced open during reset, and a 128-cycle clear
        pass zeroes every memory before the channel is ready.
      - Bench run resets (first sector after a core reset against the
-       model from a cleared state); four-state reset simulation and
-       random-start gate runs are planned with the first full pass.
+       model from a cleared state); the own four-state reset check on
+       the RTL, and the sign-off's gate-level runs from random and
+       all-ones starting states at both levels (signoff-part-03,
+       signoff-top-02).
    * - R3
      - A context that fails its third solve brings back the taps of the
        first solve at the bank swap.
@@ -161,8 +163,8 @@ below. They are numbered N1 to N5.
      - Every synchronizer output passes two plain registers in each
        domain that uses it, so internal resets assert on a clock edge
        (section 2.2).
-     - Structure of the reset control; crossing check at the first full
-       sign-off run.
+     - Structure of the reset control; the sign-off crossing check
+       passed at both levels (signoff-part-03, signoff-top-02).
    * - N4
      - Revision A can sign off with little slack on the L0 adder, and
        change 1 then adds a carry detect and a gate on spares, so
