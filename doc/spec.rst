@@ -749,3 +749,15 @@ two trees at the crossing registers) and its insertion delay within
 partition tree measured 21.4 ps of skew and 222.9 to 244.3 ps of
 insertion after the tree stage, and 33.8 ps and 215.3 to 249.1 ps
 routed and extracted.
+
+The frozen partition's tree measures 24.0 ps of skew and 230.9 to
+254.9 ps of insertion after the tree stage, and meets the limits. The
+top does not (run top-14): its registers are balanced to the
+partitions' flops, so their insertion is the arrival at a partition's
+clock pin plus the partition's own 231 to 255 ps, and came out at 497.6
+to 570.5 ps with 72.9 ps of skew. A repeated trunk from the west-edge
+clock pin to the farthest partition's pin, 540 um away, needs about
+190 ps at SS even with the largest buffers, so the top cannot meet
+400 ps with the clock pin of section 9 and the partition's tree as
+built. The limit, or the clock pin's place, is to be revisited; the
+miss stands open until then.
