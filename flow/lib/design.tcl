@@ -64,6 +64,17 @@ proc flow_save {} {
     write_verilog $::env(FLOW_OUTPUT).v
 }
 
+# One round of repair on extracted wires, whose changes are placed and
+# globally routed in place; the caller routes them in detail.
+proc flow_repair_routed {setup_margin hold_margin} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+}
+
 proc flow_block {} {
     return [ord::get_db_block]
 }

@@ -80,12 +80,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0} {
         break
     }
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
-    detailed_placement
-    global_route -end_incremental
+    flow_repair_routed $eco_setup_margin $eco_hold_margin
     detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 

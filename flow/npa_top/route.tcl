@@ -80,12 +80,7 @@ set eco_rounds       3
 
 for {set round 0} {$round <= $eco_rounds} {incr round} {
     if {$round > 0} {
-        global_route -start_incremental
-        repair_design
-        repair_timing -setup -setup_margin $eco_setup_margin
-        repair_timing -hold -hold_margin $eco_hold_margin
-        detailed_placement
-        global_route -end_incremental
+        flow_repair_routed $eco_setup_margin $eco_hold_margin
         detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
     }
     flow_save
