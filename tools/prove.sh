@@ -4,8 +4,11 @@
 # ==========================================================================
 set -euo pipefail
 
-# PROVE_TOP, PROVE_NETLIST, PROVE_FILES, PROVE_CLOCKS, PROVE_STAGES and
-# PROVE_DIR come from make; PROVE_BLACKBOX names hardened blocks.
+# PROVE_TOP, PROVE_NETLIST, PROVE_FILES, PROVE_CLOCKS and PROVE_DIR come
+# from make; PROVE_BLACKBOX names hardened blocks. PROVE_STAGES holds the
+# synthesis hints that relate the RTL to the netlist, and is left empty
+# for a netlist that another RTL's synthesis made. PROVE_EXPECT=unequal
+# passes only on a counterexample.
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=()
 for vt in LVT RVT SLVT; do
@@ -63,12 +66,19 @@ PY
     echo "clock: [$(printf "'%s', " $PROVE_CLOCKS | sed 's/, $//')]"
     [ "$(echo $PROVE_CLOCKS | wc -w)" -gt 1 ] && echo "control_rule: off"
     echo "constants: {scan_en: 0}"
-    echo "hints: ['$(realpath "$OLDPWD/$PROVE_STAGES")']"
+    [ -n "${PROVE_STAGES:-}" ] && echo "hints: ['$(realpath "$OLDPWD/$PROVE_STAGES")']"
     echo "threads: ${PROVE_THREADS:-8}"
     echo "budget_wall_s: 1800"
     echo "report_json: 'report.json'"
     echo "log_file: 'eqcheck.log'"
 } > job.yaml
 
-eqcheck --config job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }
-grep -o 'Verdict: .*' run.log | cut -c1-160
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -o 'Verdict: .*' run.log | cut -c1-160 || true
+if [ "${PROVE_EXPECT:-equal}" = unequal ]; then
+    [ $status -eq 1 ] || { echo "prove: no counterexample (eqcheck exit $status)"; tail -n 5 run.log; exit 1; }
+    echo "prove: unequal, as expected"
+    exit 0
+fi
+[ $status -eq 0 ] || { tail -n 5 run.log; exit 1; }

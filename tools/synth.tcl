@@ -57,6 +57,14 @@ read_rtl -top $top {*}$env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Nets that a later metal-only change rewires keep a driver of their own
+# and are not merged into the logic around them.
+if {[info exists env(SYNTH_KEEP_NETS)]} {
+    foreach net $env(SYNTH_KEEP_NETS) {
+        set_dont_touch [get_nets $net]
+    }
+}
+
 # --------------------------------------------------------------------------
 # Build
 # --------------------------------------------------------------------------
