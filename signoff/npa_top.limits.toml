@@ -6,7 +6,7 @@ kit = "asap7"
 cells = 64000                  # ceiling: twice the planned 32,000 cells of the top's own logic
 
 [limits]
-ir_drop_pct = 2.25             # the top's share of 3% per rail
+ir_drop_pct = 2.0              # the top's share of 3% per rail, after the first power runs
 
 [routing]
 top_layer = "M7"
@@ -14,7 +14,7 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
-macro_mw.fakeregfile_64x64 = 2.0
+# Each partition counts with its own run's power, its register files at 2.0 mW.
 macro_mw.fakeram7_64x256 = 4.5
 macro_mw.fakeram7_128x64 = 2.5
 
@@ -78,3 +78,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_samples_per_cycle"
 min = 1.0
+
+# Frozen outline of the strip: 704.592 x 117.450 um
+[[goal]]
+figure = "die_area_um2"
+max = 82755.0
