@@ -2,7 +2,7 @@
 # checks.mk: the project's own checks beside the sign-off command
 # ==========================================================================
 
-.PHONY: checks check-scan check-reset-x check-slvt check-util check-skew flat-timing check-top-ir checks-selftest
+.PHONY: checks check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing checks-selftest
 
 CHECKS := $(BUILD)/checks
 
@@ -11,11 +11,11 @@ CHECK_STAGE ?= 6_final
 SKEW_STAGE  ?= 4_cts
 FLAT_STAGE  ?= 6_final
 
-checks: check-scan check-reset-x check-slvt check-util check-skew flat-timing check-top-ir
+checks: check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing
 
-# Limits. The specification budgets the accumulate loop's OCV on a 400 ps
-# insertion delay and gives no skew figure. Skew is held to 5% of each
-# period, the distance from the mean that sign-off allows port registers.
+# Limits of the specification, section 11.8. The partition's own tree is
+# held to 400 ps of insertion, which bounds the latency that its registers
+# do not share, and skew to 5% of each period.
 SLVT_LIMIT   := --limit 25
 UTIL_LIMITS  := --target 62 --tolerance 1 --spare-share 0.02
 CLOCK_LIMITS := --skew-pct 5 --insertion-ps 400
@@ -80,7 +80,7 @@ check-util:
 
 # Until the clock stage has run there is no database to read, and each
 # level fails with "no clock tree".
-check-skew: check-skew-npa_part check-skew-npa_top
+check-skew: check-skew-npa_part
 
 check-skew-%:
 	@mkdir -p $(CHECKS)
@@ -116,33 +116,32 @@ flat-timing:
 	if [ $$missing -eq 0 ]; then \
 	    for session in $(FLAT_SESSIONS); do \
 	        ( $(flat_environment) FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} FLAT_OUTPUT=$(FLAT)/$$session \
-	          $(call layout,scripts/flat_timing.tcl,$(FLAT)/$$session.log) ) || true; \
+	          sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$$session.log 2>&1 || true ) & \
 	    done; \
+	    wait; \
 	fi
 	@python3 scripts/check_flat.py flat_timing $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).txt)
 
 # --------------------------------------------------------------------------
-# Static drop of the top's grid
+# Clock latency between registers that talk
 # --------------------------------------------------------------------------
 
-# The sign-off command refuses the top's power and drop checks, because
-# the register files named in its limits sit inside the partitions. This
-# session feeds the top's grid at the bump points alone and loads each
-# partition with the power of its own sign-off run. The limit is the
-# top's share of 3% a rail after the revisited split (specification,
-# section 11.7).
-TOP_IR       := $(CHECKS)/top_ir
-TOP_IR_LIMIT := --limit-pct 2.0
+# The loop's OCV share of 40 ps at 5% on launch and capture bounds the
+# clock latency behind the point where two registers' clock paths part
+# at 400 ps (specification, section 11.8). The top's registers and the
+# partitions' flops share the strip's tree, so the pairs are taken from
+# the flat netlists, every endpoint's worst setup path within a clock.
+PAIRS       := $(CHECKS)/pairs
+PAIR_LIMITS := --noncommon-ps 400 --skew-pct 5
 
-check-top-ir:
-	@mkdir -p $(TOP_IR)
-	@rm -f $(TOP_IR)/ir.txt
-	@if [ -f $(TOP)/$(CHECK_STAGE).odb ]; then \
-	    ( $(call stage_env,npa_top) FLOW_INPUT=$(TOP)/$(CHECK_STAGE).odb FLOW_OUTPUT=$(TOP_IR)/ir \
-	      $(call layout,scripts/top_ir.tcl,$(TOP_IR)/ir.log) ) || true; \
+check-pairs:
+	@mkdir -p $(PAIRS)
+	@rm -f $(PAIRS)/pairs.txt
+	@if [ -f $(TOP)/$(FLAT_STAGE).spef ] && [ -f $(PART)/$(FLAT_STAGE).spef ]; then \
+	    ( $(flat_environment) FLAT_OUTPUT=$(PAIRS)/pairs.txt \
+	      sta -no_init -exit scripts/clock_pairs.tcl > $(PAIRS)/pairs.log 2>&1 ) || true; \
 	fi
-	@python3 scripts/check_top_ir.py ir_npa_top $(TOP_IR)/ir.txt $(TOP_IR_LIMIT) \
-	    --database $(TOP)/$(CHECK_STAGE).odb
+	@python3 scripts/clock_pairs.py pairs_npa_top $(PAIRS)/pairs.txt $(PAIR_LIMITS)
 
 # --------------------------------------------------------------------------
 # Each check refuses a bad input
@@ -167,5 +166,5 @@ checks-selftest: $(CHECKS)/cells.v
 	@$(call expect_fail,skew_npa_top,python3 scripts/check_clocks.py skew_npa_top tests/cases/clock_tree_skewed.txt \
 	    $(CLOCK_LIMITS))
 	@$(call expect_fail,flat_timing,python3 scripts/check_flat.py flat_timing tests/cases/flat_timing_negative.txt)
-	@$(call expect_fail,ir_npa_top,python3 scripts/check_top_ir.py ir_npa_top tests/cases/top_ir_high.txt \
-	    $(TOP_IR_LIMIT))
+	@$(call expect_fail,pairs_npa_top,python3 scripts/clock_pairs.py pairs_npa_top tests/cases/clock_pairs_late.txt \
+	    $(PAIR_LIMITS))

@@ -2,12 +2,16 @@
 # flat_timing.tcl: one mode and corner of the whole strip
 # ==========================================================================
 
-source $::env(FLOW_ROOT)/flow/npa_top/setup.tcl
+# The layout tool's hierarchical link kept stale arc delays inside the
+# partitions (run flat-01), so this session runs in the open timer, which
+# reads no LEF and needs only the Liberty files of the corner.
+set flow_platform $::env(FLOW_HOME)/platforms/asap7
+source $::env(FLOW_ROOT)/flow/lib/corners.tcl
 
 # The partitions come in as netlists in place of their abstracts, and
 # bring their row SRAMs with them.
+set flow_macros {fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64}
 set flow_blocks {}
-lappend flow_macros fakeregfile_64x64
 
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -16,20 +20,14 @@ set corner $::env(FLAT_CORNER)
 # Design
 # --------------------------------------------------------------------------
 
-foreach lef [flow_lefs] {
-    read_lef $lef
-}
 foreach lib [flow_liberty $corner] {
     read_liberty $lib
 }
 read_verilog $::env(FLAT_PART_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design -hier npa_top
-set_thread_count $::env(FLOW_THREADS)
+link_design npa_top
 
-# Linking the hierarchy gives each copy of the partition its own module,
-# named after the instance.
-set partitions [get_cells -filter "ref_name =~ npa_part*"]
+set partitions [get_cells -filter "ref_name == npa_part"]
 if {[llength $partitions] != 4} {
     error "flat_timing: [llength $partitions] npa_part instances, not 4"
 }
@@ -73,3 +71,4 @@ puts $figures [format "session %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f
 close $figures
 
 report_parasitic_annotation > $::env(FLAT_OUTPUT)_parasitics.rpt
+
