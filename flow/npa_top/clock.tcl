@@ -34,9 +34,14 @@ foreach sram [concat [flow_insts_of fakeram7_64x256] [flow_insts_of fakeram7_128
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# The skew bound is an option of one layout tool, so tools/ spells it.
-set clock_max_skew 50
-clock_tree_synthesis {*}[flow_skew_bound $clock_max_skew]
+# LVT buffers and large sink clusters keep the tree shallow: the top's
+# registers are balanced to the partitions' flops, whose own tree takes
+# about 240 ps behind their pins, and the sum must stay within 400 ps.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root    BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_size 30 \
+    {*}[flow_skew_bound $clock_max_skew]
 
 foreach {pin root} $sram_clock_pins {
     set branches [dict create]

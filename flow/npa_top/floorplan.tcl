@@ -242,10 +242,15 @@ proc box_um {inst} {
 
 lassign [lmap inst $partitions {box_um $inst}] part0 part1 part2 part3
 
-# AXI4-Lite, interrupt, scan, test, clocks and resets on the west edge
+# AXI4-Lite, interrupt, scan, test, axi_clk and resets on the west edge
 set_io_pin_constraint -region left:* \
-    -pin_names [port_names {core_clk axi_clk core_rst_n axi_rst_n test_mode scan_en scan_in[*] scan_out[*]
-                            s_axi_* irq}]
+    -pin_names [port_names {axi_clk core_rst_n axi_rst_n test_mode scan_en scan_in[*] scan_out[*] s_axi_* irq}]
+
+# core_clk enters at the middle of the north edge, over the channel
+# between u_part1 and u_part2, so that the trunk to the farthest sink is
+# half the strip rather than all of it.
+set clock_x [expr {([lindex $part1 2] + [lindex $part2 0]) / 2}]
+set_io_pin_constraint -region top:[expr {$clock_x - 1.0}]-[expr {$clock_x + 1.0}] -pin_names core_clk
 
 # Detector inputs above the channel between the channel's two partitions
 set_io_pin_constraint -region top:[lindex $part0 2]-[lindex $part1 0] -pin_names [port_names ch0_det_*]
