@@ -653,6 +653,58 @@ npa_part   19,822              4,215       22,162         14.0%
 npa_top    32,722              7,689       43,658         4.9%
 =========  ==================  ==========  =============  ==========
 
+The partition's cells are split by unit in the following table. The
+synthesized rows come from a synthesis of ``npa_part`` at commit
+``9a0cd29`` (RTL as frozen in ``b859966``) that keeps the module
+hierarchy but optimises across it, so its totals equal those of the
+flow's flat netlist. The layout rows come from the routed database of
+run part-28. ``make cells-by-unit`` writes both. Areas are LEF cell
+areas. The plan gave no figure for a unit, only the partition's cells,
+its SRAMs and the share of spares, and those three are compared.
+
+=============================  =======  =========  ==========  ==========================
+Unit                           Cells    Registers  Area (um2)  Plan
+=============================  =======  =========  ==========  ==========================
+input registers                178      175        51.4
+noise front end                1,284    258        185.3
+lag products                   4,385    720        678.1
+whitening                      4,653    642        707.6
+gradient                       1,823    320        263.1
+accumulator with forwarding    5,089    1,616      826.5
+lane merge and read-back       1,428    244        219.7
+others                         974      240        115.9
+row and taps SRAMs             8        0          1,872.6     8
+synthesized                    19,822   4,215      4,920.1     60,000 (corrected 20,000)
+scan swap (4,215 flops)        0                   307.3
+scan enable tree               270                 21.6
+spares (54 groups)             648                 69.3        about 2% of cell area
+buffers, clock tree, ties      3,919               354.2
+routed                         24,659              5,672.5
+=============================  =======  =========  ==========  ==========================
+
+Every unit of section 1 has its row, so the gap to the estimate lies
+in the arithmetic and not in a missing unit. A lane's lag products are
+five radix-4 Booth multipliers of 12 x 12 bits with their carry-save
+and product registers, about 440 cells each. Its whitening has four
+Booth multipliers of 16 x 12 bits with the sum and saturation, about
+2,300 cells a lane. The gradient needs no multiplier, because a(n-k) is
+plus or minus one. The 192-bit context rows stay in the SRAMs, so the
+accumulator holds only the registered SRAM data, the three in-flight
+copies and six 32-bit adders. ``LANES`` is 2, its maximum.
+
+Others holds the lanes' noise delay registers (240 flops), the two lane
+clock gates and 529 cells that synthesis left between the units, mostly
+inverters on register outputs (198 of them drive ``rb_data``) and ties.
+The scan swap adds no cell, because each DFFHQNx1-3 is replaced by its
+SDFHx1-3 twin, 0.073 um2 larger. The scan enable tree is traced from
+``scan_en`` in the routed database. The spares take 2.00% of the cell
+area at their insertion. The row of buffers, clock tree and ties holds
+the hold, repair and port buffers, the clock tree, the tie cells split
+per pin and the net change from cells that repair rebuilt. With the
+enable tree it comes to 375.8 um2, within the 479 um2 of section 11.1.
+The routed count holds 24,651 standard cells and the eight SRAMs, and
+leaves out fill and tap cells. The top level was not split by unit.
+
 11.4 Accumulate loop
 --------------------
 
