@@ -9,8 +9,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: FORCE all clean ci lint sim model-run early check check-selftest equiv-part equiv-top sources \
-        synth-part floorplan-part place-part cts-part route-part final-part abstract-part trial-change1 \
-        synth-top floorplan-top place-top cts-top route-top final-top
+        synth-part floorplan-part place-part cts-part route-part final-part abstract-part         synth-top floorplan-top place-top cts-top route-top final-top
 
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE       ?= python3
@@ -19,6 +18,8 @@ ROOT     := $(CURDIR)
 BUILD    := $(ROOT)/build
 PART     := $(BUILD)/npa_part
 TOP      := $(BUILD)/npa_top
+PART_B   := $(BUILD)/npa_part_b
+TOP_B    := $(BUILD)/npa_top_b
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 CORNERS  := SS TT FF
 
@@ -42,8 +43,8 @@ CELL_GDS    := $(foreach f,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(f)_220121a.gd
 # in the merged GDS.
 merge_gds = $(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt --allow-empty 'fake.*'
 
-# Environment of a layout stage: $(call stage_env,level)
-stage_env = FLOW_ROOT=$(ROOT) FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) \
+# Environment of a layout stage: $(call stage_env,level[,build folder])
+stage_env = FLOW_ROOT=$(ROOT) FLOW_LEVEL=$(1) FLOW_BUILD=$(or $(2),$(BUILD)/$(1)) \
             FLOW_SDC=$(ROOT)/constraints/$(1)_func.sdc FLOW_THREADS=$(TOOL_THREADS) \
             FLOW_PART_VIEWS=$(PART)/abstract FLOW_TOOL_HOOK=$(LAYOUT_HOOK)
 
@@ -156,13 +157,6 @@ $(PART)/abstract/npa_part_%.lib: $(PART)/abstract.stamp $(PART)/abstract/npa_par
 
 $(PART)/abstract/npa_part.lef: $(PART)/abstract/npa_part_SS.lib
 
-# Change 1 of the B-stepping tried on a copy of the routed partition, for
-# the setup margin that revision A must leave on the L0 adder
-trial-change1: $(PART)/6_final.odb
-	@mkdir -p $(PART)/trial_change1
-	$(call stage_env,npa_part) FLOW_INPUT=$(PART)/6_final.odb FLOW_OUTPUT=$(PART)/trial_change1/6_final \
-	$(call layout,flow/npa_part/trial_change1.tcl,$(PART)/trial_change1/trial_change1.log)
-
 # --------------------------------------------------------------------------
 # npa_top
 # --------------------------------------------------------------------------
@@ -175,18 +169,23 @@ route-top: $(TOP)/5_route.odb
 final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/images/6_final.png
 
 # The partitions stay black boxes; their layout views join at the floorplan.
+# Change 2 of the B-stepping moves the carry-in of each tap's incrementer
+# from the sign to the sign XOR the guard bit, so that net stays apart in
+# revision A for the spares to reach it.
+TOP_KEEP_NETS := $(foreach engine,u_eng0 u_eng1,$(foreach tap,1 2 3 4,$(engine).u_solver.u_tap$(tap).carry_in))
+
 $(TOP)/1_synth.stamp: $(TOP_RTL) $(SYNTH_SCRIPT) constraints/npa_top_func.sdc FORCE
-	@scripts/stamp $@ $(filter-out FORCE,$^) "$(TOOL_VERSIONS)"
+	@scripts/stamp $@ $(filter-out FORCE,$^) "$(TOOL_VERSIONS)" "$(TOP_KEEP_NETS)"
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	@mkdir -p $(TOP)/reports $(TOP)/logs
 	SYNTH_TOP=npa_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/npa_top_func.sdc SYNTH_BLACKBOX=npa_part \
+	SYNTH_KEEP_NETS="$(TOP_KEEP_NETS)" \
 	SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(TOP)/reports SYNTH_STAGES=$(TOP)/1_synth_stages \
 	$(call synthesize,$(TOP)/logs/1_synth.log)
 
 TOP_PLACE_TCL     := $(addprefix flow/npa_top/,place.tcl stitch.tcl spares.tcl)
-TOP_LATER_TCL     := $(TOP_PLACE_TCL) $(addprefix flow/npa_top/,clock.tcl route.tcl final.tcl axi_window.tcl)
-TOP_FLOORPLAN_TCL := $(filter-out $(TOP_LATER_TCL),$(wildcard flow/npa_top/*.tcl)) flow/npa_part/scan.tcl
+TOP_FLOORPLAN_TCL := $(addprefix flow/npa_top/,floorplan.tcl pdn.tcl setup.tcl) flow/npa_part/scan.tcl
 
 $(TOP)/2_floorplan.stamp: $(TOP)/1_synth.stamp $(PART)/abstract.stamp $(FLOW_LIB) $(TOP_FLOORPLAN_TCL) \
                           $(LAYOUT_HOOK) FORCE
@@ -233,6 +232,63 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds scripts/merge_gds.py
 	    > $(TOP)/logs/6_final_gds.log 2>&1 || { cat $(TOP)/logs/6_final_gds.log; exit 1; }
 
 # --------------------------------------------------------------------------
+# Revision B: metal-only changes on revision A's routed layouts
+# --------------------------------------------------------------------------
+
+.PHONY: final-part-b abstract-part-b final-top-b revision-b
+
+final-part-b: $(PART_B)/6_final.odb $(PART_B)/6_final.gds
+abstract-part-b: $(PART_B)/abstract/npa_part.lef $(foreach c,$(CORNERS),$(PART_B)/abstract/npa_part_$(c).lib)
+final-top-b: $(TOP_B)/6_final.odb $(TOP_B)/6_final.gds
+revision-b: final-part-b abstract-part-b final-top-b
+
+ECO_COMMON := flow/eco/common.tcl
+
+$(PART_B)/6_final.stamp: $(PART)/6_final.stamp flow/npa_part/change1.tcl $(ECO_COMMON) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(PART_B)/6_final.odb: $(PART_B)/6_final.stamp | $(PART)/6_final.odb
+	@mkdir -p $(PART_B)/logs
+	$(call stage_env,npa_part,$(PART_B)) FLOW_INPUT=$(PART)/6_final.odb FLOW_OUTPUT=$(PART_B)/6_final \
+	$(call layout,flow/npa_part/change1.tcl,$(PART_B)/logs/6_final.log)
+
+$(PART_B)/6_final.gds: $(PART_B)/6_final.odb scripts/merge_gds.py
+	$(merge_gds) --def $(PART_B)/6_final.def --top npa_part --out $@ \
+	    --lef $(CELL_LEFS) $(PLATFORM)/lef/fakeregfile_64x64.lef --gds $(CELL_GDS) \
+	    > $(PART_B)/logs/6_final_gds.log 2>&1 || { cat $(PART_B)/logs/6_final_gds.log; exit 1; }
+
+$(PART_B)/abstract/npa_part_views.sdc: $(PART)/abstract/npa_part_views.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PART_B)/abstract.stamp: $(PART_B)/6_final.stamp flow/npa_part/abstract.tcl constraints/npa_part_func.sdc FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(PART_B)/abstract/npa_part_%.lib: $(PART_B)/abstract.stamp $(PART_B)/abstract/npa_part_views.sdc | $(PART_B)/6_final.odb
+	$(call stage_env,npa_part,$(PART_B)) FLOW_SDC=$(PART_B)/abstract/npa_part_views.sdc FLOW_CORNER=$* \
+	FLOW_INPUT=$(PART_B)/6_final.odb FLOW_OUTPUT=$(PART_B)/abstract/npa_part \
+	$(call layout,flow/npa_part/abstract.tcl,$(PART_B)/logs/abstract_$*.log)
+
+$(PART_B)/abstract/npa_part.lef: $(PART_B)/abstract/npa_part_SS.lib
+
+# The top's change runs on revision A's routed top with the changed
+# partition's views.
+$(TOP_B)/6_final.stamp: $(TOP)/6_final.stamp $(PART_B)/abstract.stamp flow/npa_top/change2.tcl $(ECO_COMMON) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(TOP_B)/6_final.odb: $(TOP_B)/6_final.stamp | $(TOP)/6_final.odb abstract-part-b
+	@mkdir -p $(TOP_B)/logs
+	$(call stage_env,npa_top,$(TOP_B)) FLOW_PART_VIEWS=$(PART_B)/abstract FLOW_INPUT=$(TOP)/6_final.odb \
+	FLOW_OUTPUT=$(TOP_B)/6_final $(call layout,flow/npa_top/change2.tcl,$(TOP_B)/logs/6_final.log)
+
+$(TOP_B)/6_final.gds: $(TOP_B)/6_final.odb $(PART_B)/6_final.gds scripts/merge_gds.py
+	$(merge_gds) --def $(TOP_B)/6_final.def --top npa_top --out $@ \
+	    --lef $(CELL_LEFS) $(addprefix $(PLATFORM)/lef/,fakeram7_64x256.lef fakeram7_128x64.lef) \
+	          $(PART_B)/abstract/npa_part.lef \
+	    --gds $(CELL_GDS) --block $(PART_B)/6_final.gds \
+	    > $(TOP_B)/logs/6_final_gds.log 2>&1 || { cat $(TOP_B)/logs/6_final_gds.log; exit 1; }
+
+# --------------------------------------------------------------------------
 # Equivalence of the last layout netlist with the RTL
 # --------------------------------------------------------------------------
 
@@ -249,6 +305,25 @@ equiv-top: $(TOP)/3_place.odb
 	PROVE_CLOCKS="core_clk axi_clk" PROVE_STAGES=build/npa_top/1_synth_stages PROVE_DIR=build/npa_top/equiv \
 	PROVE_BLACKBOX=npa_part PROVE_BLOCK_LIB=build/npa_part/abstract/npa_part_SS.lib \
 	$(prove)
+
+# Revision B's layout netlists against the patched RTL, without revision
+# A's synthesis hints, and revision A's against it, which must fail.
+.PHONY: equiv-part-b equiv-top-b equiv-b
+equiv-b: equiv-part-b equiv-top-b
+
+equiv-part-b: $(PART_B)/6_final.odb rtl-b
+	PROVE_TOP=npa_part PROVE_NETLIST=build/npa_part_b/6_final.v PROVE_FILES="$(PART_RTL_B)" \
+	PROVE_CLOCKS=core_clk PROVE_STAGES= PROVE_DIR=build/npa_part_b/equiv $(prove)
+	PROVE_TOP=npa_part PROVE_NETLIST=build/npa_part/6_final.v PROVE_FILES="$(PART_RTL_B)" \
+	PROVE_CLOCKS=core_clk PROVE_STAGES= PROVE_DIR=build/npa_part_b/equiv_a PROVE_EXPECT=unequal $(prove)
+
+equiv-top-b: $(TOP_B)/6_final.odb rtl-b
+	PROVE_TOP=npa_top PROVE_NETLIST=build/npa_top_b/6_final.v PROVE_FILES="$(TOP_RTL_B)" \
+	PROVE_CLOCKS="core_clk axi_clk" PROVE_STAGES= PROVE_DIR=build/npa_top_b/equiv \
+	PROVE_BLACKBOX=npa_part PROVE_BLOCK_LIB=build/npa_part_b/abstract/npa_part_SS.lib $(prove)
+	PROVE_TOP=npa_top PROVE_NETLIST=build/npa_top/6_final.v PROVE_FILES="$(TOP_RTL_B)" \
+	PROVE_CLOCKS="core_clk axi_clk" PROVE_STAGES= PROVE_DIR=build/npa_top_b/equiv_a PROVE_EXPECT=unequal \
+	PROVE_BLACKBOX=npa_part PROVE_BLOCK_LIB=build/npa_part_b/abstract/npa_part_SS.lib $(prove)
 
 # --------------------------------------------------------------------------
 # Pictures
@@ -304,6 +379,38 @@ sources: $(PART)/6_final.odb $(TOP)/6_final.odb
 	python3 scripts/bump_points.py build/npa_top/6_final.def signoff/npa_top_sources.toml
 
 # --------------------------------------------------------------------------
+# Sign-off of both revisions
+# --------------------------------------------------------------------------
+
+.PHONY: signoff checks-b xor-b
+
+# Revision B's own checks read its netlists and RTL. Its clock trees are
+# revision A's, which the metal-only changes leave alone.
+checks-b: rtl-b $(PART_B)/6_final.odb $(TOP_B)/6_final.odb
+	$(MAKE) check-scan check-reset-x check-slvt check-util check-pairs flat-timing \
+	    PART=$(PART_B) TOP=$(TOP_B) CHECKS=$(BUILD)/checks_b TOP_RTL="$(TOP_RTL_B)"
+
+xor-b: $(PART_B)/6_final.gds $(TOP_B)/6_final.gds
+	$(MAKE) gds-xor XOR_A=$(PART)/6_final.gds XOR_B=$(PART_B)/6_final.gds XOR_TOP=npa_part
+	$(MAKE) gds-xor XOR_A=$(TOP)/6_final.gds XOR_B=$(TOP_B)/6_final.gds XOR_TOP=npa_top
+
+# One whole run at a time, each partition ahead of its top, whose level
+# check reads the partition's verdict. Every run and check goes ahead when
+# one before it fails, and the target fails at the end.
+SIGNOFF_RUNS := "signoff/npa_part.toml" "signoff/npa_top.toml" \
+                "signoff/npa_part.toml -D variant=b" "signoff/npa_top.toml -D variant=b"
+
+signoff: all revision-b synth-b-part synth-b-top
+	@failed=0; \
+	for run in $(SIGNOFF_RUNS); do \
+	    signoff run $$run || failed=1; \
+	done; \
+	$(MAKE) checks || failed=1; \
+	$(MAKE) checks-b || failed=1; \
+	$(MAKE) xor-b || failed=1; \
+	exit $$failed
+
+# --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 
@@ -311,8 +418,11 @@ ci:
 	scripts/ci_flow
 
 clean:
-	rm -rf $(PART) $(TOP) $(BUILD)/sim $(BUILD)/signoff/npa_part* $(BUILD)/signoff/npa_top*
+	rm -rf $(PART) $(TOP) $(PART_B) $(TOP_B) $(BUILD)/revb $(BUILD)/sim $(BUILD)/signoff/npa_part* $(BUILD)/signoff/npa_top*
 
 FORCE:
 
 include scripts/checks.mk
+include scripts/xor.mk
+include scripts/handoff.mk
+include eco/eco.mk

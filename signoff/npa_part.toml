@@ -2,13 +2,13 @@
 # npa_part.toml: sign-off configuration of the partition
 # ==========================================================================
 
-include = ["signoff/npa_part.limits.toml", "signoff/npa_part_sources.toml"]
-design = "designs/npa_part.json"
+# Revision A is variant a, revision B (-D variant=b) its metal-only
+# change; each variant's files, bench runs and goals are in its own file.
+include = ["signoff/npa_part.limits.toml", "signoff/npa_part_sources.toml", "signoff/npa_part_$variant.toml"]
+name = "npa_part-$variant"
 
-[files]
-synth = "build/npa_part/1_synth.v"
-def = "build/npa_part/6_final.def"
-gds = "build/npa_part/6_final.gds"
+[vars]
+variant = "a"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -107,20 +107,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for SDFH after the floorplan and stitches the chains after placement"
-
-# --------------------------------------------------------------------------
-# Stand-alone bench
-# --------------------------------------------------------------------------
-
-# G0 and rows 65 to 127 never reach the top's ports, so this bench drives
-# the partition at its own.
-[[extra_bench]]
-top      = "npa_part_tb"
-files    = ["tests/npa_part_tb.sv"]
-plusargs = ["+test=sectors +seed=1",
-            "+test=sectors +seed=2",
-            "+test=contexts +seed=1",
-            "+test=start +seed=1",
-            "+test=taps +seed=1",
-            "+test=rows +seed=1",
-            "+test=resets +seed=1"]

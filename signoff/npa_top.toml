@@ -2,8 +2,10 @@
 # npa_top.toml: sign-off configuration of the top level
 # ==========================================================================
 
-include = ["signoff/npa_top.limits.toml", "signoff/npa_top_sources.toml"]
-design = "designs/npa_top.json"
+# Revision A is variant a, revision B (-D variant=b) its metal-only
+# change; each variant's files and partition views are in its own file.
+include = ["signoff/npa_top.limits.toml", "signoff/npa_top_sources.toml", "signoff/npa_top_$variant.toml"]
+name = "npa_top-$variant"
 
 # The top holds four partitions and 52,000 cells of its own: every tool
 # gets three times its default time.
@@ -13,10 +15,8 @@ patience = 3
 # of its edge.
 related_clocks = [["core_clk", "axi_clk"]]
 
-[files]
-synth = "build/npa_top/1_synth.v"
-def = "build/npa_top/6_final.def"
-gds = "build/npa_top/6_final.gds"
+[vars]
+variant = "a"
 
 # --------------------------------------------------------------------------
 # Modes and clocks
@@ -43,7 +43,7 @@ input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 # --------------------------------------------------------------------------
-# Macros and the hardened partition
+# Macros
 # --------------------------------------------------------------------------
 
 [[macro]]
@@ -64,11 +64,6 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/macro/fakeregfile_64x64.v"]
 
-[[macro]]
-name = "npa_part"
-lef = "build/npa_part/abstract/npa_part.lef"
-gds = "build/npa_part/6_final.gds"
-lib = { SS = "build/npa_part/abstract/npa_part_SS.lib", TT = "build/npa_part/abstract/npa_part_TT.lib", FF = "build/npa_part/abstract/npa_part_FF.lib" }
 
 # --------------------------------------------------------------------------
 # Ports that the register map leaves unread or constant

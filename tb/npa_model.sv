@@ -34,6 +34,21 @@ package npa_model;
   } tap_event_t;
 
   // ------------------------------------------------------------------------
+  // Revision
+  // ------------------------------------------------------------------------
+
+  // A bench takes revision B's expectations with +rev=B. Revision A is the
+  // default, so that revision A's runs need no plusarg.
+  function automatic bit revision_b_selected();
+    string revision;
+    if (!$value$plusargs("rev=%s", revision))
+      return 1'b0;
+    if (revision != "A" && revision != "B")
+      $fatal(1, "unknown revision +rev=%s, expected A or B", revision);
+    return revision == "B";
+  endfunction
+
+  // ------------------------------------------------------------------------
   // Integer helpers
   // ------------------------------------------------------------------------
 

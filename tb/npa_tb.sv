@@ -2216,6 +2216,7 @@ module npa_tb;
 
   initial begin
     longint limit;
+    bit     revision_b;
     errors = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2225,8 +2226,13 @@ module npa_tb;
     rng       = new(longint'(seed));
     fill_rng  = new(longint'(seed) + 1000);
     ready_rng = new(longint'(seed) + 2000);
-    model     = new();
-    $display("test %s seed %0d period %.4f ns", test_name, seed, period_ns);
+
+    // The revision goes through a variable, because Verilator loses a
+    // function call given straight to a constructor.
+    revision_b = revision_b_selected();
+    model      = new(revision_b);
+    $display("test %s seed %0d period %.4f ns revision %s", test_name, seed, period_ns,
+             revision_b ? "B" : "A");
 
     limit = 400000;
     fork

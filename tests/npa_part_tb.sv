@@ -25,6 +25,8 @@ module npa_part_tb;
   localparam int WATCHDOG      = 100000;
   localparam int MAX_ERRORS    = 10;
 
+  localparam longint L0_CARRY = longint'(1) <<< 32;
+
   typedef enum int {BITS_RANDOM, BITS_PATTERN, BITS_CONSTANT} bits_style_t;
   typedef enum int {NOISE_RANDOM, NOISE_TRACK, NOISE_FULL} noise_style_t;
   typedef enum int {TAPS_ZERO, TAPS_SMALL, TAPS_LARGE, TAPS_MIXED} taps_style_t;
@@ -131,6 +133,11 @@ module npa_part_tb;
   bit          checking;
   longint      answers_checked;
   bit          target_held;
+  string       revision;
+  bit          revision_b;
+
+  // L0 sums seen at 2^32 - 1, 2^32 and 2^32 + 1, by lane distance 1 to 3
+  bit          boundary_seen [3][3];
 
   // reference of the two lanes
   bit [31:0] row_value  [LANES][CONTEXTS][FIELDS];
@@ -229,10 +236,15 @@ module npa_part_tb;
     int        lane;
     int        context_index;
     bit [63:0] word;
+    longint    l0_sum;
+    int        distance;
+    int        last_update [LANES][CONTEXTS];
 
     total   = 4 * sector.sample.size();
     noise   = new[total];
     decided = new[total];
+    foreach (last_update[l, c])
+      last_update[l][c] = -CONTEXTS;
 
     // noise estimate
     for (int n = 0; n < total; n++) begin
@@ -269,6 +281,17 @@ module npa_part_tb;
       whitened = saturate(noise[n] - (sum >>> 14), 16);
       for (int k = 0; k < TAPS; k++)
         gradient[lane][k] = gradient[lane][k] + 32'(whitened * level(decided[n-k]));
+
+      // L0 sums near the carry, by lane samples since the context's last update
+      l0_sum   = longint'(row_value[lane][context_index][0]) + noise[n] * noise[n];
+      distance = n / 4 - last_update[lane][context_index];
+      last_update[lane][context_index] = n / 4;
+      if (distance <= 3 && l0_sum >= L0_CARRY - 1 && l0_sum <= L0_CARRY + 1)
+        boundary_seen[int'(l0_sum - L0_CARRY + 1)][distance - 1] = 1'b1;
+
+      // Revision B drops the whole row update when L0 carries out.
+      if (revision_b && l0_sum >= L0_CARRY)
+        continue;
 
       // context row
       for (int k = 0; k < TAPS; k++)
@@ -841,6 +864,156 @@ module npa_part_tb;
   endtask
 
   // ==========================================================================
+  // L0 carry
+  // ==========================================================================
+
+  // A group whose two lane samples are in context 63, and the number of
+  // groups in another context before it
+  class carry_step;
+    int gap;
+    int noise [LANES];
+
+    function new(int gap, int first, int second);
+      this.gap      = gap;
+      this.noise[0] = first;
+      this.noise[1] = second;
+    endfunction
+  endclass
+
+  // Every bit set, targets of 400 and samples of -512 give e = -2048, so
+  // context 63 of both lanes climbs by 2^22 a counted sample.
+  function automatic sector_record climb_sector(bit half, int counted);
+    sector_record sector;
+    sector      = new();
+    sector.half = half;
+    for (int k = 0; k < TAPS; k++)
+      sector.target[10*k +: 10] = 10'(400);
+    repeat (FIRST_COUNTED / 4 + counted) begin
+      sector.sample.push_back({4{10'h200}});
+      sector.decided.push_back(4'hF);
+    end
+    return sector;
+  endfunction
+
+  // Zero targets make e equal to the sample. A group is moved out of
+  // context 63 by one cleared bit, which lies at k = 2 of its first lane
+  // sample and k = 3 of its second, and at no other lane sample of the half.
+  function automatic sector_record step_sector(bit half, carry_step steps [$]);
+    sector_record sector;
+    bit [39:0]    words [];
+    bit [3:0]     bits [];
+    bit [39:0]    word;
+    int           groups;
+    int           group;
+    int           cleared;
+
+    groups = FIRST_COUNTED / 4;
+    foreach (steps[i])
+      groups += steps[i].gap + 1;
+    words = new[groups];
+    bits  = new[groups];
+    for (int g = 0; g < groups; g++) begin
+      for (int i = 0; i < 4; i++)
+        word[10*i +: 10] = 10'(rng.range(-64, 63));
+      words[g] = word;
+      bits[g]  = 4'hF;
+    end
+
+    group = FIRST_COUNTED / 4;
+    foreach (steps[i]) begin
+      repeat (steps[i].gap) begin
+        cleared           = 4 * group + 2 * int'(half) - 2;
+        bits[cleared / 4] = bits[cleared / 4] & ~(4'b0001 << (cleared % 4));
+        group++;
+      end
+      word = words[group];
+      for (int l = 0; l < LANES; l++)
+        word[10 * (2 * int'(half) + l) +: 10] = 10'(steps[i].noise[l]);
+      words[group] = word;
+      group++;
+    end
+
+    sector        = new();
+    sector.half   = half;
+    sector.target = '0;
+    for (int g = 0; g < groups; g++) begin
+      sector.sample.push_back(words[g]);
+      sector.decided.push_back(bits[g]);
+    end
+    return sector;
+  endfunction
+
+  typedef int noise_list_t [$];
+
+  // Samples whose squares add up to total, largest first
+  function automatic noise_list_t squares(longint total);
+    noise_list_t noise;
+    longint      root;
+    while (total > 0) begin
+      root = 512;
+      while (root * root > total)
+        root--;
+      if (root == 512 || rng.chance(50))
+        noise.push_back(-int'(root));
+      else
+        noise.push_back(int'(root));
+      total -= root * root;
+    end
+    return noise;
+  endfunction
+
+  // Both lanes climb to 2^32 - 2^22 and then, back to back, to
+  // 2^32 - 2^18 + miss. A sample of -512 at the given lane distance brings
+  // L0 to 2^32 + miss. Samples of 3, 2 and 1 follow, the first of them
+  // after the given number of groups in another context.
+  task automatic carry_sector(bit half, int distance, int after, int miss [LANES]);
+    noise_list_t approach [LANES];
+    carry_step   steps [$];
+    carry_step   step;
+    int          length;
+
+    drive_sector(climb_sector(half, 1023));
+    idle(rng.range(3, 20));
+
+    for (int l = 0; l < LANES; l++)
+      approach[l] = squares((longint'(1) <<< 22) - (longint'(1) <<< 18) + longint'(miss[l]));
+    length = (approach[0].size() > approach[1].size()) ? approach[0].size() : approach[1].size();
+    for (int l = 0; l < LANES; l++)
+      while (approach[l].size() < length)
+        approach[l].push_front(0);
+    for (int i = 0; i < length; i++) begin
+      step = new(0, approach[0][i], approach[1][i]);
+      steps.push_back(step);
+    end
+
+    step = new(distance - 1, -512, -512);
+    steps.push_back(step);
+    step = new(after, 3, -3);
+    steps.push_back(step);
+    step = new(0, 2, 2);
+    steps.push_back(step);
+    step = new(2, -1, 1);
+    steps.push_back(step);
+    drive_sector(step_sector(half, steps));
+    read_all(rng.range(0, 2), 2, 0, TAPS_ZERO);
+  endtask
+
+  // L0 sums at 2^32 - 1, 2^32 and 2^32 + 1 at lane distances 1 to 3
+  task automatic run_carry();
+    string sums [3] = '{"2^32 - 1", "2^32", "2^32 + 1"};
+    start_bench(TAPS_SMALL);
+    carry_sector(1'b0, 1, 0, '{0, 1});
+    carry_sector(1'b1, 1, 1, '{-1, 0});
+    carry_sector(1'b0, 2, 0, '{1, -1});
+    carry_sector(1'b1, 2, 2, '{0, 1});
+    carry_sector(1'b0, 3, 0, '{-1, 0});
+    carry_sector(1'b1, 3, 1, '{1, -1});
+    foreach (boundary_seen[s, d])
+      if (!boundary_seen[s][d])
+        fail($sformatf("carry intent: no L0 sum of %s at lane distance %0d", sums[s], d + 1));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -855,9 +1028,14 @@ module npa_part_tb;
       test_name = "sectors";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("rev=%s", revision))
+      revision = "A";
+    if (revision != "A" && revision != "B")
+      fail($sformatf("unknown revision +rev=%s", revision));
+    revision_b = (revision == "B");
     rng      = new(longint'(seed));
     fill_rng = new(longint'(seed) + 1000);
-    $display("test %s seed %0d period %.4f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d period %.4f ns revision %s", test_name, seed, period_ns, revision);
 
     fork
       begin
@@ -874,6 +1052,7 @@ module npa_part_tb;
       "taps":     run_taps();
       "rows":     run_rows();
       "resets":   run_resets();
+      "carry":    run_carry();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

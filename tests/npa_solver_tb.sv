@@ -212,6 +212,66 @@ module npa_solver_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Tap conversion
+  // --------------------------------------------------------------------------
+
+  logic        negative;
+  logic [16:0] magnitude;
+  logic        guard;
+  logic [15:0] tap;
+  logic        saturated;
+  string       revision;
+
+  // Revision A's conversion has no guard input, so the ports connect by
+  // name and the guard bit is left over there.
+  npa_solver_tap u_tap (.*);
+
+  // Q3.20 values from the fixed cases, those of the selected revision only
+  task automatic tap_cases(input string path);
+    int          file;
+    string       line;
+    longint      value;
+    longint      size;
+    int          rounding;
+    logic [15:0] expected_tap;
+    int          expected_saturated;
+    int          count;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $error("cannot open %s", path);
+      errors++;
+      return;
+    end
+    count = 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 2 || line[0] == "#")
+        continue;
+      void'($sscanf(line, "%d %d %h %d", value, rounding, expected_tap, expected_saturated));
+      if (rounding != int'(revision == "B"))
+        continue;
+      size      = (value < 0) ? -value : value;
+      negative  = (value < 0);
+      magnitude = size[22:6];
+      guard     = size[5];
+      #1;
+      count++;
+      if (tap !== expected_tap || saturated !== expected_saturated[0]) begin
+        $error("revision %s, tap of %0d: %h, saturated %b, expected %h, %0d", revision, value, tap,
+               saturated, expected_tap, expected_saturated);
+        errors++;
+      end
+    end
+    $fclose(file);
+    if (count == 0) begin
+      $error("no tap case of revision %s in %s", revision, path);
+      errors++;
+    end else begin
+      $display("tap conversion: %0d cases of revision %s checked", count, revision);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Solves
   // --------------------------------------------------------------------------
 
@@ -242,14 +302,25 @@ module npa_solver_tb;
   endtask
 
   initial begin
-    int cycles;
-    int sets;
+    int    cycles;
+    int    sets;
+    string cases;
 
     rst_n           = 1'b0;
     start           = 1'b0;
     active_bank     = 1'b0;
     errors          = 0;
     protocol_errors = 0;
+    if (!$value$plusargs("rev=%s", revision))
+      revision = "A";
+    if (revision != "A" && revision != "B") begin
+      $error("unknown revision +rev=%s", revision);
+      errors++;
+    end
+    if (!$value$plusargs("tap_cases=%s", cases))
+      cases = "tests/cases/tap_conversion.txt";
+    tap_cases(cases);
+
     repeat (4) @(negedge core_clk);
     check_quiet("in reset");
     rst_n = 1'b1;

@@ -1,0 +1,59 @@
+# ==========================================================================
+# npa_part_b.toml: revision B of the partition, change 1
+# ==========================================================================
+
+# The RTL is revision A's with change 1 applied (make rtl-b), and the
+# synthesized reference is that RTL's own netlist (make synth-b-part).
+design = "designs/npa_part_b.json"
+
+[files]
+synth = "build/revb/synth/npa_part/1_synth.v"
+def = "build/npa_part_b/6_final.def"
+gds = "build/npa_part_b/6_final.gds"
+
+# --------------------------------------------------------------------------
+# Metal-only change
+# --------------------------------------------------------------------------
+
+# Change 1 rewires spare cells of the routed revision A: no cell is added,
+# moved or resized, and nothing below M1 changes.
+[frozen]
+start = "build/npa_part/6_final.def"
+keep = ["base_layers", "placement", "pins", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Twelve spare cells and the nets between them and the two valid
+# registers, with the routes of their neighbours
+[[goal]]
+figure = "nets_rerouted"
+max = 80
+
+# --------------------------------------------------------------------------
+# Stand-alone bench
+# --------------------------------------------------------------------------
+
+# G0 and rows 65 to 127 never reach the top's ports, so this bench drives
+# the partition at its own. The carry run sets L0 sums at 2^32 - 1, 2^32
+# and 2^32 + 1 at lane distances 1 to 3.
+[[extra_bench]]
+top      = "npa_part_tb"
+files    = ["tests/npa_part_tb.sv"]
+plusargs = ["+test=sectors +seed=1 +rev=B",
+            "+test=sectors +seed=2 +rev=B",
+            "+test=contexts +seed=1 +rev=B",
+            "+test=start +seed=1 +rev=B",
+            "+test=taps +seed=1 +rev=B",
+            "+test=rows +seed=1 +rev=B",
+            "+test=resets +seed=1 +rev=B",
+            "+test=carry +seed=1 +rev=B"]
