@@ -382,13 +382,16 @@ sources: $(PART)/6_final.odb $(TOP)/6_final.odb
 # Sign-off of both revisions
 # --------------------------------------------------------------------------
 
-.PHONY: signoff checks-b xor-b
+.PHONY: signoff checks-b xor-b $(addprefix checks-b-,$(CHECKS_B))
 
 # Revision B's own checks read its netlists and RTL. Its clock trees are
 # revision A's, which the metal-only changes leave alone.
-checks-b: rtl-b $(PART_B)/6_final.odb $(TOP_B)/6_final.odb
-	$(MAKE) check-scan check-reset-x check-slvt check-util check-pairs flat-timing \
-	    PART=$(PART_B) TOP=$(TOP_B) CHECKS=$(BUILD)/checks_b TOP_RTL="$(TOP_RTL_B)"
+CHECKS_B := check-scan check-reset-x check-slvt check-util check-pairs flat-timing
+
+checks-b: $(addprefix checks-b-,$(CHECKS_B))
+
+checks-b-%: rtl-b $(PART_B)/6_final.odb $(TOP_B)/6_final.odb
+	$(MAKE) $* PART=$(PART_B) TOP=$(TOP_B) CHECKS=$(BUILD)/checks_b TOP_RTL="$(TOP_RTL_B)"
 
 xor-b: $(PART_B)/6_final.gds $(TOP_B)/6_final.gds
 	$(MAKE) gds-xor XOR_A=$(PART)/6_final.gds XOR_B=$(PART_B)/6_final.gds XOR_TOP=npa_part

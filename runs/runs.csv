@@ -41,3 +41,7 @@ part-27,npa_part,final,-132.5,-1491.5,12.8,0,0,,,signoff-part-02.rst
 part-28,npa_part,final,31.4,0.0,8.8,0,0,5672.5,24651,part-06-frozen-outline.rst
 top-13,npa_top,final,21.5,0.0,-5.2,0,0,50062.5,51852,part-06-frozen-outline.rst
 top-14,npa_top,final,21.5,0.0,10.3,0,0,50062.5,52099,part-06-frozen-outline.rst
+top-16,npa_top,final,16.7,0.0,8.5,0,0,,52077,top-05-clock-spine.rst
+top-17,npa_top,final,18.8,0.0,8.9,0,0,50282.6,54846,revb-01.rst
+part-b-01,npa_part_b,final,17.3,0.0,8.8,0,0,5672.5,24651,revb-01.rst
+top-b-01,npa_top_b,final,5.4,0.0,8.9,0,0,50282.6,54846,revb-01.rst

@@ -88,10 +88,84 @@ set lengths_before [wire_lengths]
 # Edit
 # --------------------------------------------------------------------------
 
-# carry_in = sign ^ guard. The inverter that drove the carry-in now
-# drives the sign alone; its input is the sign's complement. A spare
-# inverter gives the guard from its register's QN, and the group's AO22
-# forms sign & ~guard | ~sign & guard.
+# carry_in = sign ^ guard, which equals ~sign ^ ~guard. Both complements
+# are at hand, the sign's at the input of the inverter that drove the
+# carry-in and the guard's at its register's QN, so the group's NOR2 and
+# AOI21 form it in two stages: AOI21(~s, ~g, NOR2(~s, ~g)). The old
+# inverter is left without a load.
+# Spare groups by tap. The carry-in starts a ripple chain, so its gates
+# must stand near the chain's first cells. Each engine's four taps lie
+# close together and share the nearest groups, so the groups are given
+# out as a whole: of the six nearest each tap, the assignment whose
+# farthest group is nearest wins.
+proc carry_anchor {fields} {
+    foreach iterm [[dict get $fields carry] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "$::eco_name: [[dict get $fields carry] getName] has no load"
+}
+
+proc group_distance {group fields} {
+    set anchor [carry_anchor $fields]
+    set farthest 0.0
+    foreach role {nor2 aoi21} {
+        set farthest [expr {max($farthest, [distance [dict get $::spare_groups $group $role] $anchor])}]
+    }
+    return $farthest
+}
+
+proc permutations {items count} {
+    if {$count == 0} {
+        return {{}}
+    }
+    set result {}
+    foreach item $items {
+        set rest [lsearch -all -inline -not -exact $items $item]
+        foreach tail [permutations $rest [expr {$count - 1}]] {
+            lappend result [concat [list $item] $tail]
+        }
+    }
+    return $result
+}
+
+set assignment {}
+foreach engine {u_eng0 u_eng1} {
+    set names [lsearch -all -inline [dict keys $taps] $engine.*]
+    set candidates {}
+    foreach name $names {
+        set ranked [lsort -real -index 1 [lmap group [dict keys $spare_groups] {
+            if {![spare_free $group nor2] || ![spare_free $group aoi21]} continue
+            list $group [group_distance $group [dict get $taps $name]]
+        }]]
+        foreach entry [lrange $ranked 0 5] {
+            lappend candidates [lindex $entry 0]
+        }
+    }
+    set candidates [lsort -unique $candidates]
+    set best {}
+    set best_cost {Inf Inf}
+    foreach choice [permutations $candidates [llength $names]] {
+        set worst 0.0
+        set total 0.0
+        foreach name $names group $choice {
+            set gap [group_distance $group [dict get $taps $name]]
+            set worst [expr {max($worst, $gap)}]
+            set total [expr {$total + $gap}]
+        }
+        if {$worst < [lindex $best_cost 0] || ($worst == [lindex $best_cost 0] && $total < [lindex $best_cost 1])} {
+            set best $choice
+            set best_cost [list $worst $total]
+        }
+    }
+    foreach name $names group $best {
+        dict set assignment $name $group
+    }
+    puts [format "change2: %s, spare groups %s, farthest %.1f um from a carry-in's first load" \
+        $engine [join $best {, }] [lindex $best_cost 0]]
+}
+
 global_route -start_incremental
 
 dict for {name fields} $taps {
@@ -101,20 +175,27 @@ dict for {name fields} $taps {
     set sign_n   [[$inverter findITerm A] getNet]
     set guard_n  [[[dict get $fields guard] findITerm QN] getNet]
 
-    lassign [take_spares [dict get $fields inverter] {inv ao22}] guard_inverter gate
+    set group [dict get $assignment $name]
+    set both_gate [dict get $spare_groups $group nor2]
+    set gate [dict get $spare_groups $group aoi21]
+    foreach inst [list $both_gate $gate] {
+        lappend claimed [$inst getName]
+        unset_dont_touch [get_cells [$inst getName]]
+    }
+    unset_dont_touch [get_nets spare_${group}_low]
+    dict set used_groups $group 1
 
-    set sign  [new_net ${prefix}_sign]
-    set guard [new_net ${prefix}_guard]
-    connect $inverter Y $sign
-    connect $guard_inverter A $guard_n
-    connect $guard_inverter Y $guard
-    connect $gate A1 $sign
+    set both [new_net ${prefix}_both]
+    [$inverter findITerm Y] disconnect
+    connect $both_gate A $sign_n
+    connect $both_gate B $guard_n
+    connect $both_gate Y $both
+    connect $gate A1 $sign_n
     connect $gate A2 $guard_n
-    connect $gate B1 $sign_n
-    connect $gate B2 $guard
+    connect $gate B $both
     connect $gate Y $carry
 
-    dict set taps $name cells [list $guard_inverter $gate]
+    dict set taps $name cells [list $both_gate $gate]
 }
 
 hold_spares
@@ -133,6 +214,106 @@ for {set word 0} {$word < $word_count} {incr word} {
     }
 }
 puts "change2: every carry-in equals sign ^ guard on [expr {64 * $word_count}] patterns"
+
+# The whole conversion against the patched RTL: each tap's 16 bits, from
+# random slots and from magnitudes of 32,767 and 32,768 with the guard
+# bit set, which must now saturate. The solver is held in its store
+# phase at slot 0 (phase 4, base and slot 0), where the register takes
+# the tap.
+proc ring_bit {engine bit} {
+    register $::engine_prefix($engine)\[$bit\]
+}
+
+proc set_register {inst word} {
+    set ::net_values([[[$inst findITerm QN] getNet] getName]) [expr {~$word & $::word_mask}]
+}
+
+proc inst_value {inst} {
+    expr {~[net_value [[$inst findITerm QN] getNet]] & $::word_mask}
+}
+
+proc lane_bit {word lane} {
+    expr {($word >> $lane) & 1}
+}
+
+proc converted {negative guard magnitude} {
+    set value [expr {((($negative ? 0x3FFFF : 0) ^ $magnitude) + ($negative ^ $guard)) & 0x3FFFF}]
+    set top [expr {$value >> 15}]
+    if {$top != 0 && $top != 7} {
+        return [expr {$negative ? 0x8000 : 0x7FFF}]
+    }
+    expr {$value & 0xFFFF}
+}
+
+set slot_fields {u_tap1 {95 72} u_tap2 {71 48} u_tap3 {47 24} u_tap4 {283 261}}
+foreach engine {u_eng0 u_eng1} {
+    set engine_prefix($engine) $engine.u_solver.ring\[0\]
+}
+
+set misses 0
+set patterns 0
+for {set word 0} {$word < 16} {incr word} {
+    array unset net_values
+    foreach engine {u_eng0 u_eng1} {
+        foreach {bit value} {0 0 1 0 2 1} {
+            set_register [register $engine.u_solver.phase\[$bit\]] [expr {$value ? $word_mask : 0}]
+        }
+        foreach name [dict keys $registers] {
+            if {[string first "$engine.u_solver.base\[" $name] != 0 && [string first "$engine.u_solver.slot\[" $name] != 0} {
+                continue
+            }
+            set_register [register $name] 0
+        }
+    }
+    dict for {name fields} $taps {
+        lassign [split $name .] engine tap
+        lassign [dict get $slot_fields $tap] sign_bit low_bit
+        set width [expr {$sign_bit - $low_bit - 6}]
+        for {set bit $low_bit} {$bit <= $sign_bit} {incr bit} {
+            set value [random_word]
+            set offset [expr {$bit - $low_bit - 6}]
+            if {$word < 4 && $offset >= 0 && $offset < $width} {
+                set edge [expr {$word % 2 ? 32768 : 32767}]
+                set value [expr {($value & ~0xFFFF) | (($edge >> $offset) & 1 ? 0xFFFF : 0)}]
+            } elseif {$word < 4 && $offset == -1} {
+                set value [expr {$value | 0xFFFF}]
+            }
+            set_register [ring_bit $engine $bit] $value
+        }
+    }
+    dict for {name fields} $taps {
+        lassign [split $name .] engine tap
+        lassign [dict get $slot_fields $tap] sign_bit low_bit
+        set width [expr {$sign_bit - $low_bit - 6}]
+        set got [lmap flop [dict get $fields flops] {net_value [[$flop findITerm D] getNet]}]
+        for {set lane 0} {$lane < 64} {incr lane} {
+            set negative [lane_bit [inst_value [ring_bit $engine $sign_bit]] $lane]
+            set guard [lane_bit [inst_value [ring_bit $engine [expr {$low_bit + 5}]]] $lane]
+            set magnitude 0
+            for {set i 0} {$i < $width} {incr i} {
+                set bit [lane_bit [inst_value [ring_bit $engine [expr {$low_bit + 6 + $i}]]] $lane]
+                set magnitude [expr {$magnitude | ($bit << $i)}]
+            }
+            set value 0
+            for {set i 0} {$i < 16} {incr i} {
+                set value [expr {$value | ([lane_bit [lindex $got $i] $lane] << $i)}]
+            }
+            set expected [converted $negative $guard $magnitude]
+            incr patterns
+            if {$value != $expected} {
+                incr misses
+                if {$misses <= 10} {
+                    puts [format "change2: %s, sign %d, guard %d, magnitude %d: tap %04x, expected %04x" \
+                        $name $negative $guard $magnitude $value $expected]
+                }
+            }
+        }
+    }
+}
+if {$misses > 0} {
+    error "change2: $misses of $patterns conversions differ from the patched RTL"
+}
+puts "change2: $patterns conversions as the patched RTL"
 
 # --------------------------------------------------------------------------
 # Routing of the touched nets

@@ -277,5 +277,27 @@ foreach inst $partitions {
 
 set_routing_layers -signal $route_signal -clock $route_clock
 
+# --------------------------------------------------------------------------
+# Tap carry-ins
+# --------------------------------------------------------------------------
+
+# Change 2 of revision B moves each tap's carry-in from the sign to the
+# sign XOR the guard bit. Repair would rebuild the logic behind it from
+# the sign, which equals it in revision A, so that logic stays as
+# synthesis built it.
+set carry_cells {}
+foreach net [get_nets {u_eng*.u_solver.u_tap*.carry_in}] {
+    foreach cell [get_fanout -from $net -only_cells -flat] {
+        if {[get_full_name $cell] ne "" && ![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+            lappend carry_cells $cell
+        }
+    }
+}
+if {[llength $carry_cells] == 0} {
+    error "floorplan: no logic behind the tap carry-ins"
+}
+set_dont_touch $carry_cells
+puts "floorplan: [llength $carry_cells] cells behind the tap carry-ins kept as built"
+
 flow_report 2_floorplan
 flow_save
