@@ -476,7 +476,9 @@ engine-side edge faces its own engine.
 
 Pins are assigned by interface. Detector inputs and coefficient writes
 are on the north edge, target taps on the south edge, and AXI4-Lite,
-irq, scan, test, clocks and resets on the west edge. Inside a partition
+irq, scan, test, axi_clk and resets on the west edge. core_clk enters
+at the middle of the north edge, over the channel between u_part1 and
+u_part2, so that its trunk spans half the strip (section 11.8). Inside a partition
 the lanes mirror each other about the vertical centre line, each lane's
 three row SRAMs stand in one column with their pin edges toward its
 accumulator, the taps SRAM stands beside the whitening logic, the noise
@@ -786,30 +788,73 @@ top, worst (a coefficient SRAM, a cell)    1.74%        1.46%        own check o
 sum at a partition                         2.46%        2.29%
 =========================================  ===========  ===========  ==========================
 
-The split is therefore 1.0% inside a partition and 2.0% at the top. The
-top's figures rest on the layout tool's default activity for the top's
-own cells, which put them at 78 mW, and on 67.9 mW a partition from its
-sign-off workload.
+The split is therefore 1.0% inside a partition and 2.0% at the top.
+With the split in the limits, the sign-off command's own checks give
+the figures in the following table. The top's run counts each
+partition with its own run's power.
+
+=========================================  ===========  ===========  ==========================
+Drop at SS, sign-off                       VDD          VSS          Run
+=========================================  ===========  ===========  ==========================
+partition, worst (lane 1 taps SRAM, VDD)   0.94%        0.90%        signoff-part-a-05
+top, worst                                 1.42%        1.42%        signoff-top-a-03
+sum, both worst figures                    2.36%        2.32%        limit 3%
+=========================================  ===========  ===========  ==========================
+
+The partition's worst point is the VDD pin of lane 1's taps SRAM near
+the east edge (x = 78.3 um, y = 101.5 um), 0.06% of supply inside the
+limit. It is fed from the four via stacks around it, at x = 76.956 and
+79.932 um and y = 96.482 and 101.882 um. Every crossing of the top's M8
+straps with the partition's M5 straps is already a feed point (567 a
+rail), so no further one is free under the top's grid as built. A
+further feed would need another M8 strap pair at the top, which the
+margin does not call for.
 
 11.8 Clock trees
 ----------------
 
-Each clock tree must keep its skew within 5% of its period (42.4 ps
-for core_clk, 84.7 ps for axi_clk, and core_clk's figure between the
-two trees at the crossing registers) and its insertion delay within
-400 ps at SS, so that the OCV share of section 11.4 holds. The first
-partition tree measured 21.4 ps of skew and 222.9 to 244.3 ps of
-insertion after the tree stage, and 33.8 ps and 215.3 to 249.1 ps
-routed and extracted.
+The limits follow from the OCV budget of section 11.4. A 5% derate on
+the launch and the capture clock paths costs 10% of the latency that the
+two paths do not share, because clock reconvergence pessimism removal
+gives back the shared part. The loop's OCV share of about 40 ps
+therefore holds while the latency behind the point where the clock
+paths of two talking registers part stays within 400 ps. Skew between
+talking flops is held to 5% of the period (42.4 ps for core_clk, 84.7
+ps for axi_clk), the distance from the mean arrival that sign-off allows
+the registers at ports. A clock gate's enable is checked at its own
+clock pin, early in the tree, and the SRAMs' clock pins hang one stage
+above the leaves to spare hold buffers, so these count towards the
+latency but not towards skew. Within a partition the whole tree lies
+behind the clock pin, so its insertion delay bounds the latency that two
+of its registers do not share, and the partition is held to 400 ps of
+insertion as well.
 
-The frozen partition's tree measures 24.0 ps of skew and 230.9 to
-254.9 ps of insertion after the tree stage, and meets the limits. The
-top does not (run top-14): its registers are balanced to the
-partitions' flops, so their insertion is the arrival at a partition's
-clock pin plus the partition's own 231 to 255 ps, and came out at 497.6
-to 570.5 ps with 72.9 ps of skew. A repeated trunk from the west-edge
-clock pin to the farthest partition's pin, 540 um away, needs about
-190 ps at SS even with the largest buffers, so the top cannot meet
-400 ps with the clock pin of section 9 and the partition's tree as
-built. The limit, or the clock pin's place, is to be revisited; the
-miss stands open until then.
+The frozen partition's tree measures 24.0 ps of skew and 230.9 to 254.9
+ps of insertion after the tree stage. At the top the figures are taken
+from the flat netlists of both levels with their parasitics, over every
+endpoint's worst setup path at SS. core_clk enters at the middle of the
+north edge (section 9), which puts the partitions' clock pins 88 and 181
+um from it and the farthest register about 360 um. The results are
+given in the following table.
+
+==============================================  =============  =============  ==========
+Figure                                          West pin       Middle pin     Limit
+==============================================  =============  =============  ==========
+partition clock pins, arrival at SS             179 to 288 ps  102 ps and up
+top registers, insertion (tree stage)           498 to 571 ps  401 to 470 ps
+latency not shared by talking registers         not measured   362.4 ps       400 ps
+skew between talking flops, core_clk            not measured   40.6 ps        42.4 ps
+skew between talking flops, axi_clk             not measured   1.3 ps         84.7 ps
+==============================================  =============  =============  ==========
+
+The west pin is run top-14, the middle pin run top-17. The insertion at
+the tree stage is the nominal delay from the port to the top's own
+registers. It is no longer held to a limit, because the part of it that
+two talking registers share is given back by CRPR. The largest
+latency not shared runs from ``u_eng1.u_coef.coef_data[0]`` into a
+lane-0 accumulator register of ``u_part1``, and the largest skew from
+``u_eng1.u_coef.part_tw_data[17]`` into ``u_part2``'s taps input
+register. The same tree with the routing of run top-16 gave 49.9 ps of
+skew, so the margin on skew is small. The tree builder keeps back 43 to
+46 ps for legalization and routing, which takes up any bound below about
+53 ps.

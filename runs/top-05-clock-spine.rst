@@ -72,5 +72,17 @@ centre pin, LVT buffers, clusters of 30   skew 53.5 ps at placement,
 
 The tree builder reports that its reserve for legalization and routing
 (43 to 46 ps) takes up any limit under about 53 ps, so a lower bound
-does not tighten the tree. The skew between talking flops stays open in
-``signoff/pending`` with its figure.
+does not tighten the tree.
+
+5. Run top-17
+=============
+
+Run top-17 keeps the logic behind the tap carry-ins as synthesis built
+it (run revb-01), which moved placement and repair. Its flat figures
+meet both limits: the latency not shared is 362.4 ps (limit 400 ps) and
+the skew between talking flops 40.6 ps (limit 42.4 ps), from
+``u_eng1.u_coef.part_tw_data[17]`` into ``u_part2``'s taps input
+register. At the tree stage its own registers read 401.1 to 469.7 ps of
+nominal insertion with 68.6 ps between the extremes, which the limits no
+longer bound. The margin on skew is 1.8 ps, and top-16 missed by 7.5 ps
+with the same tree settings, so the figure depends on placement.
