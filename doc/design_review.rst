@@ -61,7 +61,9 @@ runs are named as in the test plan of the testbench.
        sum register's valid bit; the other legs are pre-decoded
        (section 3.3).
      - Bench run contexts (distances 1 to 4, wrapping sums in revision
-       A); the revision-B run comes with the B-stepping.
+       A); partition bench run carry on both revisions (L0 at 2^32 - 1,
+       2^32 and 2^32 + 1 at distances 1 to 3); revision B's netlist
+       proved against the patched RTL (run revb-01).
    * - R5
      - Normalizing by L0 alone wraps a context-conditioned L1 of 1.5 L0
        in the 24-bit mantissa and gives a wrong coefficient.
@@ -82,9 +84,9 @@ runs are named as in the test plan of the testbench.
      - Serious
      - Each bump is modelled as points on the M9 straps under its 16-um
        pad; the split is revisited once after the first power run.
-     - Top drop 1.74% (VDD) and 1.46% (VSS) at the bump points by the
-       own check on top-14, the sign-off command's own top check being
-       stopped; split revisited to 1.0% and 2.0% (section 11.7).
+     - Split revisited to 1.0% and 2.0% (section 11.7); the sign-off
+       command's top drop with the bump points, and the partition's
+       with its via-stack feeds, meet them (section 11.7).
    * - R8
      - Fed over its whole M5 pins, a partition shows no drop along its
        straps, and the top's abstract has no resistance there.
@@ -98,8 +100,10 @@ runs are named as in the test plan of the testbench.
      - Serious
      - Sign-magnitude mantissas and an incrementer whose carry-in is the
        sign; change 2 makes it the sign XOR the guard bit (section 5.5).
-     - Revision-B bench run and equivalence of the B database, with the
-       B-stepping.
+     - Solver unit bench on both revisions (taps at halves of both
+       signs, at the saturation bounds and just inside them); change 2
+       on 16 spare cells, its netlist proved against the patched RTL
+       (run revb-01).
    * - R10
      - Poles at 0.8, 0.7 and 0.6 give p1 = 2.10, which wraps to -1.90
        without a status bit.
@@ -173,9 +177,9 @@ below. They are numbered N1 to N5.
      - Revision A leaves setup margin on the L0 carry path equal to a
        trial change 1 on routed spares; holding it is a condition of the
        RTL freeze (section 10).
-     - Trial change 1 on the frozen partition (part-28): +17.3 ps and
-       +18.4 ps into the valid registers at SS; on part-24 lane 1 missed
-       by 10.2 ps (section 10).
+     - Change 1 on the frozen partition's spares (run revb-01): +17.3
+       ps and +18.4 ps into the valid registers at SS; on part-24 a trial
+       missed by 10.2 ps in lane 1 (section 10).
    * - N5
      - After a core reset the detector's predictor table keeps old rows
        while the engine's tables are zero, for up to 256 sectors.

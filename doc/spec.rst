@@ -537,6 +537,30 @@ changes are made against these sources.
 Change 2 rounds the solver's taps (section 5.5), in about 25 gates at
 the top.
 
+10.2 Revision B
+---------------
+
+Revision B is built from revision A's routed databases (``make
+revision-b``). Each change rewires free spare cells only, on metal:
+no instance is added, moved or resized, and no layer below M1 changes.
+The changes are given in the following table (run revb-01).
+
+=========  ==========================================  =====  ====================  ==========
+Change     Logic on spares                             Cells  Distance              Setup
+=========  ==========================================  =====  ====================  ==========
+1          valid & ~carry of the L0 adder's top        12     4.1 to 7.6 um from    +17.3 ps
+           bit, each lane from one group                      the valid register
+2          carry-in = AOI21(~s, ~g, NOR2(~s, ~g)),     16     up to 18.4 um from    +5.4 ps
+           each tap from one group                            the carry chain
+=========  ==========================================  =====  ====================  ==========
+
+For change 2, revision A's synthesis keeps each tap's carry-in net
+apart from the sign that drives it, and the layout keeps the logic
+behind it as synthesis built it, because repair would otherwise rebuild
+part of the carry chain from the sign, which equals the carry-in only in
+revision A. Each change's netlist is proved equal to revision A's RTL
+with its patch from ``eco/``, and revision A's netlist unequal to it.
+
 11. Sizes and budgets
 =====================
 
