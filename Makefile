@@ -386,12 +386,12 @@ sources: $(PART)/6_final.odb $(TOP)/6_final.odb
 
 # Revision B's own checks read its netlists and RTL. Its clock trees are
 # revision A's, which the metal-only changes leave alone.
-CHECKS_B := check-scan check-reset-x check-slvt check-util check-pairs flat-timing
+CHECKS_B := check-scan check-reset-x check-slvt check-util check-pairs flat-timing check-top-ir
 
 checks-b: $(addprefix checks-b-,$(CHECKS_B))
 
 checks-b-%: rtl-b $(PART_B)/6_final.odb $(TOP_B)/6_final.odb
-	$(MAKE) $* PART=$(PART_B) TOP=$(TOP_B) CHECKS=$(BUILD)/checks_b TOP_RTL="$(TOP_RTL_B)"
+	$(MAKE) $* PART=$(PART_B) TOP=$(TOP_B) CHECKS=$(BUILD)/checks_b TOP_RTL="$(TOP_RTL_B)" TOP_IR_VARIANT=b
 
 xor-b: $(PART_B)/6_final.gds $(TOP_B)/6_final.gds
 	$(MAKE) gds-xor XOR_A=$(PART)/6_final.gds XOR_B=$(PART_B)/6_final.gds XOR_TOP=npa_part

@@ -13,6 +13,20 @@ npa_part,setup_slack_ns,0.034714
 npa_part,synth_cells,19814
 npa_part,timed_endpoints,22643
 npa_part,wire_length_um,164087
+npa_part-a,bench_cycles,15960
+npa_part-a,bench_lane_samples_per_cycle,1
+npa_part-a,cell_area_um2,3799.85
+npa_part-a,core_area_um2,9347.06
+npa_part-a,die_area_um2,9724.98
+npa_part-a,excepted_endpoints,8
+npa_part-a,exceptions,5
+npa_part-a,hold_slack_ns,0.009115
+npa_part-a,period_ns,0.8474
+npa_part-a,power_mw,67.9425
+npa_part-a,setup_slack_ns,0.034714
+npa_part-a,synth_cells,19814
+npa_part-a,timed_endpoints,22643
+npa_part-a,wire_length_um,164087
 npa_top,bench_cycles,15960
 npa_top,bench_lane_samples_per_cycle,1
 npa_top,cell_area_um2,7346.98
@@ -27,3 +41,18 @@ npa_top,setup_slack_ns,0.026211
 npa_top,synth_cells,33228
 npa_top,timed_endpoints,44115
 npa_top,wire_length_um,418990
+npa_top-a,bench_cycles,15960
+npa_top-a,bench_lane_samples_per_cycle,1
+npa_top-a,cell_area_um2,7548.17
+npa_top-a,core_area_um2,82373.9
+npa_top-a,die_area_um2,82754.3
+npa_top-a,excepted_endpoints,42
+npa_top-a,exceptions,7
+npa_top-a,hold_slack_ns,0.008368
+npa_top-a,max_delays_ns,0.8474
+npa_top-a,period_ns,0.8474
+npa_top-a,power_mw,320.103
+npa_top-a,setup_slack_ns,0.024975
+npa_top-a,synth_cells,33150
+npa_top-a,timed_endpoints,44112
+npa_top-a,wire_length_um,432793

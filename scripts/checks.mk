@@ -2,7 +2,7 @@
 # checks.mk: the project's own checks beside the sign-off command
 # ==========================================================================
 
-.PHONY: checks check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing checks-selftest
+.PHONY: checks check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing check-top-ir checks-selftest
 
 CHECKS := $(BUILD)/checks
 
@@ -11,7 +11,7 @@ CHECK_STAGE ?= 6_final
 SKEW_STAGE  ?= 4_cts
 FLAT_STAGE  ?= 6_final
 
-checks: check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing
+checks: check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing check-top-ir
 
 # Limits of the specification, section 11.8. The partition's own tree is
 # held to 400 ps of insertion, which bounds the latency that its registers
@@ -144,6 +144,30 @@ check-pairs:
 	@python3 scripts/clock_pairs.py pairs_npa_top $(PAIRS)/pairs.txt $(PAIR_LIMITS)
 
 # --------------------------------------------------------------------------
+# Static drop of the top's grid
+# --------------------------------------------------------------------------
+
+# The sign-off command's top drop check joins each partition's supply at
+# one node in its middle, so the partitions' whole current crosses a
+# single point (signoff-top-a-03). This session feeds the top's grid at
+# the bump points and joins each partition at every via stack on its
+# straps, loaded with the power of its own sign-off run. The limit is the
+# top's share of 3% a rail (specification, section 11.7).
+TOP_IR         := $(CHECKS)/top_ir
+TOP_IR_LIMIT   := --limit-pct 2.0
+TOP_IR_VARIANT ?= a
+
+check-top-ir:
+	@mkdir -p $(TOP_IR)
+	@rm -f $(TOP_IR)/ir.txt
+	@if [ -f $(TOP)/$(CHECK_STAGE).odb ]; then \
+	    ( $(call stage_env,npa_top) TOP_IR_VARIANT=$(TOP_IR_VARIANT) FLOW_INPUT=$(TOP)/$(CHECK_STAGE).odb \
+	      FLOW_OUTPUT=$(TOP_IR)/ir $(call layout,scripts/top_ir.tcl,$(TOP_IR)/ir.log) ) || true; \
+	fi
+	@python3 scripts/check_top_ir.py ir_npa_top $(TOP_IR)/ir.txt $(TOP_IR_LIMIT) \
+	    --database $(TOP)/$(CHECK_STAGE).odb
+
+# --------------------------------------------------------------------------
 # Each check refuses a bad input
 # --------------------------------------------------------------------------
 
@@ -168,3 +192,5 @@ checks-selftest: $(CHECKS)/cells.v
 	@$(call expect_fail,flat_timing,python3 scripts/check_flat.py flat_timing tests/cases/flat_timing_negative.txt)
 	@$(call expect_fail,pairs_npa_top,python3 scripts/clock_pairs.py pairs_npa_top tests/cases/clock_pairs_late.txt \
 	    $(PAIR_LIMITS))
+	@$(call expect_fail,ir_npa_top,python3 scripts/check_top_ir.py ir_npa_top tests/cases/top_ir_high.txt \
+	    $(TOP_IR_LIMIT))
