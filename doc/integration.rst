@@ -145,13 +145,12 @@ scan_out            out  19     west   40.464 to 63.504
 4. Clocks
 =========
 
-.. Places and tree figures of the routed top (run top-14). The core_clk
-   pin is being moved, so these change with the next routed top.
+.. Places and tree figures of the routed top (run top-17).
 
-.. |core_clk pin| replace:: west edge, y = 63.760 um, M6
-.. |axi_clk pin| replace:: west edge, y = 53.904 um, M6
-.. |core_clk tree| replace:: 498 to 571 ps of insertion and 72.9 ps of skew
-.. |axi_clk tree| replace:: 564 to 565 ps of insertion
+.. |core_clk pin| replace:: north edge, x = 358.288 um, M7
+.. |axi_clk pin| replace:: west edge, y = 53.520 um, M6
+.. |core_clk tree| replace:: 401 to 470 ps of insertion at its own registers
+.. |axi_clk tree| replace:: 457 to 459 ps of insertion
 
 Both clocks enter as pins, and the SoC's clock controller makes
 ``axi_clk`` by dividing ``core_clk`` by two. Every path between the two
@@ -177,11 +176,13 @@ balanced to the pins themselves. The constraints state the window as a
 source latency of -20 ps (early) and +60 ps (late) on ``axi_clk``.
 Uncertainty is 25 ps for setup and 8 ps for hold on both clocks.
 
-Each clock has its own tree inside the block. At SS, routed and
-extracted, ``core_clk`` has |core_clk tree| and ``axi_clk`` has
-|axi_clk tree| (own check on run top-14). The Liberty views carry these
-latencies, and the SoC's tree must balance them. The limits of the
-specification, section 11.8, are not met (section 11).
+Each clock has its own tree inside the block. At SS, after the tree
+stage, ``core_clk`` has |core_clk tree| and ``axi_clk`` has
+|axi_clk tree| (own check on run top-17). The Liberty views carry these
+latencies, and the SoC's tree must balance them. The latency that two
+talking registers do not share is at most 362.4 ps and the skew between
+talking flops 40.6 ps, within the limits of the specification, section
+11.8 (400 ps and 42.4 ps).
 
 5. Resets and modes
 ===================
@@ -293,40 +294,30 @@ following table.
 ============  ===========================  ======  =======  ============  ============  ===================
 Level         Fed at                       Share   Share    Measured VDD  Measured VSS  Run
 ============  ===========================  ======  =======  ============  ============  ===================
-``npa_part``  via stacks under M8 straps   1.0%    6.3 mV   0.94%         0.90%         signoff-part-03
-``npa_top``   the bumps above              2.0%    12.6 mV  1.74%         1.46%         own check on top-14
+``npa_part``  via stacks under M8 straps   1.0%    6.3 mV   0.94%         0.90%         signoff-part-a-05
+``npa_top``   the bumps above              2.0%    12.6 mV  1.79%         1.57%         own check on top-17
 ============  ===========================  ======  =======  ============  ============  ===================
+
+The sign-off command's own top figure joins each partition at a single
+point in its middle and is not used (section 11).
 
 8. Power
 ========
 
-.. Power figures. The top's will be replaced by the figure of its next
-   whole sign-off run.
-
-.. |top power| replace:: 376.6 mW
-.. |top power source| replace:: own drop check on run top-14, not a sign-off figure
-
-Each partition draws 67.9 mW at SS under the testbench's sustained
-workload (run signoff-part-03). The top's own sign-off has not yet
-given a power figure (section 11). Until it does, the figure in the
-following table is that of the own drop check on run top-14
-(``make check-top-ir``), which gives the top's own cells the layout
-tool's default activity rather than the workload's. The top's cells are
-therefore an estimate, and the SRAMs rest on typical views only.
+The power of the block at SS under the testbench's sustained workload
+is given in the following table, from the sign-off runs of revision A.
+The SRAMs rest on typical views and the figures of the specification,
+section 8.
 
 ================  =============  ====================================================
 Part              Power at SS    Source
 ================  =============  ====================================================
-one partition     67.9 mW        signoff-part-03, workload
-four partitions   271.8 mW       signoff-part-03, workload
-SRAMs of the top  27.3 mW        own check on top-14, Liberty and the
-                                 specification's figures
-top's own cells   77.5 mW        own check on top-14, default activity, estimate
-whole block       |top power|    |top power source|
+one partition     67.9 mW        signoff-part-a-05, workload
+whole block       320.1 mW       signoff-top-a-03, four partitions at 67.9 mW each
 ================  =============  ====================================================
 
-At 0.63 V the whole block draws about 600 mA on each rail, about
-21 mA through each of the 28 pads of a rail.
+At 0.63 V the whole block draws about 510 mA on each rail, about 18 mA
+through each of the 28 pads of a rail.
 
 9. Views
 ========
@@ -387,9 +378,10 @@ built.
 =====================
 
 Both revisions are delivered. Revision B is a metal-only stepping of A
-with two changes (the specification, section 10). Each is a script on
-the routed database that rewires spare cells, and no instance is added
-or moved. The differences are given in the following table.
+with two changes (the specification, sections 10 and 10.2). Each is a
+script on the routed database that rewires spare cells (12 in each
+partition, 16 at the top), and no instance is added, moved or resized.
+The differences are given in the following table.
 
 =======================  ========================================  ============================================
 Item                     Revision A                                Revision B
@@ -403,7 +395,8 @@ hand-off views           ``build/handoff/A``                       ``build/hando
 =======================  ========================================  ============================================
 
 Outline, pins, supply straps and every layer below M1 are the same in
-both revisions, and a GDS XOR of the layers below M1 must be empty. The
+both revisions, and the GDS XOR of the layers below M1 is empty at both
+levels (``make xor-b``). The
 LEF is therefore the same, while the GDS, netlist, SPEF, Liberty and SDC
 of each revision are its own. At the pins, revision B changes only the
 values: the taps on ``ch*_coef_data`` and in the coefficient window are
@@ -413,26 +406,21 @@ carried.
 11. Open items
 ==============
 
-The block is not signed off. The last whole sign-off runs of both levels
-(signoff-part-03 and signoff-top-02) ended open, and the items that they
-and the own checks left are listed in the following table.
+The items that the sign-off runs and the own checks leave open are
+listed in the following table, each with its figure.
 
-=======================  ====================================================================
-Item                     State
-=======================  ====================================================================
-``npa_part:ir``          0.94% on VDD and 0.90% on VSS, within the partition's 1.0% share,
-                         but open until the sign-off limit follows the revisited split
-``npa_top:power``        the sign-off tool stops before any figure, because the top's limits
-                         give a power for the register files inside the partitions; the
-                         power of section 8 is an estimate until a new run gives it
-``npa_top:ir``           stopped by the same refusal; the own check on top-14 (1.74% and
-                         1.46%) stands in
-``npa_top:levels``       waits on the partition's open drop
-``check_skew``           the top's ``core_clk`` tree misses the skew limit of 42.4 ps and the
-                         insertion limit of 400 ps (section 4). The limit or the clock pin's
-                         place is being revisited, and the ``core_clk`` pin is to move from
-                         the west edge to the middle of the strip; the clock figures and
-                         pin places of sections 3 and 4 change with the next routed top
-revision B               not built; its sign-off runs and the GDS XOR below M1 have not been
-                         run, and ``make handoff-B`` fails until its layouts exist
-=======================  ====================================================================
+===========================  ====================================================================
+Item                         State
+===========================  ====================================================================
+``npa_top-a:ir``,            'tool:' rows. The command's top drop check joins each partition's
+``npa_top-b:ir``             supply at one node in its middle and reads 5.83% there; every other
+                             terminal stays within 1.55%. The own check, with each partition
+                             joined at its via stacks, gives 1.79% VDD and 1.57% VSS against
+                             the top's 2.0%.
+partition mutants at         a release counts only the partition's main bench, the top bench
+a release                    (25 of 30 partition mutants), and not its own bench, which
+                             catches 27 of 30; the two it alone catches (gradient G0 and row 96)
+                             never reach the top's ports
+skew margin                  40.6 ps against 42.4 ps between talking flops at the top; the same
+                             tree settings gave 49.9 ps on an earlier placement (run top-16)
+===========================  ====================================================================
