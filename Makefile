@@ -398,15 +398,17 @@ xor-b: $(PART_B)/6_final.gds $(TOP_B)/6_final.gds
 	$(MAKE) gds-xor XOR_A=$(TOP)/6_final.gds XOR_B=$(TOP_B)/6_final.gds XOR_TOP=npa_top
 
 # One whole run at a time, each partition ahead of its top, whose level
-# check reads the partition's verdict. Every run and check goes ahead when
+# check reads the partition's verdict. SIGNOFF_FLAGS=--release adds the
+# release bars. Every run and check goes ahead when
 # one before it fails, and the target fails at the end.
-SIGNOFF_RUNS := "signoff/npa_part.toml" "signoff/npa_top.toml" \
-                "signoff/npa_part.toml -D variant=b" "signoff/npa_top.toml -D variant=b"
+SIGNOFF_RUNS  := "signoff/npa_part.toml" "signoff/npa_top.toml" \
+                 "signoff/npa_part.toml -D variant=b" "signoff/npa_top.toml -D variant=b"
+SIGNOFF_FLAGS ?=
 
 signoff: all revision-b synth-b-part synth-b-top
 	@failed=0; \
 	for run in $(SIGNOFF_RUNS); do \
-	    signoff run $$run || failed=1; \
+	    signoff run $$run $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
 	$(MAKE) checks || failed=1; \
 	$(MAKE) checks-b || failed=1; \

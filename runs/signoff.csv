@@ -27,6 +27,20 @@ npa_part-a,setup_slack_ns,0.034714
 npa_part-a,synth_cells,19814
 npa_part-a,timed_endpoints,22643
 npa_part-a,wire_length_um,164087
+npa_part-b,bench_cycles,15960
+npa_part-b,bench_lane_samples_per_cycle,1
+npa_part-b,cell_area_um2,3799.85
+npa_part-b,core_area_um2,9347.06
+npa_part-b,die_area_um2,9724.98
+npa_part-b,excepted_endpoints,8
+npa_part-b,exceptions,5
+npa_part-b,hold_slack_ns,0.009056
+npa_part-b,period_ns,0.8474
+npa_part-b,power_mw,67.9449
+npa_part-b,setup_slack_ns,0.025978
+npa_part-b,synth_cells,19770
+npa_part-b,timed_endpoints,22643
+npa_part-b,wire_length_um,164371
 npa_top,bench_cycles,15960
 npa_top,bench_lane_samples_per_cycle,1
 npa_top,cell_area_um2,7346.98
