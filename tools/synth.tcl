@@ -53,6 +53,13 @@ if {[info exists env(SYNTH_BLACKBOX)] && $env(SYNTH_BLACKBOX) ne ""} {
         read_rtl -blackbox $module
     }
 }
+# For the cell count by unit, logic is optimised across the module
+# borders and only then grouped into the modules, so the cells are those
+# of the flat netlist.
+set units [expr {[info exists env(SYNTH_UNITS)] && $env(SYNTH_UNITS) ne ""}]
+if {$units} {
+    set_keep_hierarchy -all -across
+}
 read_rtl -top $top {*}$env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
@@ -70,14 +77,23 @@ if {[info exists env(SYNTH_KEEP_NETS)]} {
 # --------------------------------------------------------------------------
 
 set_thread_count $env(SYNTH_THREADS)
-synthesize -stages $env(SYNTH_STAGES)
 
 # --------------------------------------------------------------------------
 # Reports and netlist
 # --------------------------------------------------------------------------
 
-report_results > $reports/1_synth_results.rpt
-report_cell_usage -flat > $reports/1_synth_cells.rpt
-report_estimate -path_count 4 > $reports/1_synth_estimate.rpt
-report_checks -path_count 20 > $reports/1_synth_paths.rpt
-write_netlist $output
+# The count by unit writes one module whose cell names begin with their
+# instance path.
+if {$units} {
+    synthesize
+    report_results > $reports/units_results.rpt
+    report_cell_usage > $reports/units_cells.rpt
+    write_netlist -flat -paths $output
+} else {
+    synthesize -stages $env(SYNTH_STAGES)
+    report_results > $reports/1_synth_results.rpt
+    report_cell_usage -flat > $reports/1_synth_cells.rpt
+    report_estimate -path_count 4 > $reports/1_synth_estimate.rpt
+    report_checks -path_count 20 > $reports/1_synth_paths.rpt
+    write_netlist $output
+}
