@@ -51,6 +51,6 @@ mutants caught, all and control      27 of 30, 19 of 20
 line and branch coverage             100%, 100%
 ===================================  ==================
 
-The sign-off's setup figure (+26.0 ps) lies 8.7 ps above the flow's own
-(+17.3 ps) on the same paths into the valid registers. Nothing was left
+The sign-off's worst setup (+26.0 ps) lies 8.7 ps above the flow's worst
+(+17.3 ps, into lane 0's valid register). Nothing was left
 out.

@@ -54,12 +54,11 @@ gds-xor-selftest:
 UNITS_DIR    ?= $(BUILD)/units
 UNITS_LAYOUT ?= $(PART)/6_final.def
 
-cells-by-unit: private SYNTH_SCRIPT := tools/synth_units.tcl
 cells-by-unit: private TOOL_THREADS := 4
 cells-by-unit:
 	@test -f $(UNITS_LAYOUT) || { echo "cells-by-unit: no routed partition $(UNITS_LAYOUT)"; exit 1; }
 	@mkdir -p $(UNITS_DIR)/logs
-	SYNTH_TOP=npa_part SYNTH_FILES="$(PART_RTL)" SYNTH_SDC=constraints/npa_part_func.sdc \
+	SYNTH_TOP=npa_part SYNTH_FILES="$(PART_RTL)" SYNTH_SDC=constraints/npa_part_func.sdc SYNTH_UNITS=1 \
 	SYNTH_OUTPUT=$(UNITS_DIR)/npa_part_units.v SYNTH_REPORTS=$(UNITS_DIR) \
 	$(call synthesize,$(UNITS_DIR)/logs/synth_units.log)
 	python3 scripts/cells_by_unit.py --netlist $(UNITS_DIR)/npa_part_units.v --layout $(UNITS_LAYOUT) \
