@@ -625,6 +625,21 @@ Outline             Die (um)              Note
                                           364.200 and 457.512 um, channels 9.936 um
 ==================  ====================  ==========================================
 
+The routed partition shows lane 1's cells stopping short of the east
+edge while lane 0's fill to the west edge. The engine-side pins
+(read-back, taps writes and targets) stand on the west edge for both
+lanes, so lane 1's merge-side logic is drawn toward the centre line.
+Lane 1's paths do not pay for it, as the following table of the worst
+endpoints of each lane shows (run signoff-part-a-05), so placement is
+not guided per lane.
+
+==================  ======================  ======================
+Slack at            Lane 0                  Lane 1
+==================  ======================  ======================
+setup, func SS      +35.1 ps (lag product)  +34.7 ps (lag product)
+hold, func FF       +9.3 ps (row register)  +9.1 ps (row register)
+==================  ======================  ======================
+
 11.2 Partition port budgets
 ---------------------------
 

@@ -70,3 +70,18 @@ npa_top-a,setup_slack_ns,0.024975
 npa_top-a,synth_cells,33150
 npa_top-a,timed_endpoints,44112
 npa_top-a,wire_length_um,432793
+npa_top-b,bench_cycles,15960
+npa_top-b,bench_lane_samples_per_cycle,1
+npa_top-b,cell_area_um2,7548.17
+npa_top-b,core_area_um2,82373.9
+npa_top-b,die_area_um2,82754.3
+npa_top-b,excepted_endpoints,42
+npa_top-b,exceptions,7
+npa_top-b,hold_slack_ns,0.008368
+npa_top-b,max_delays_ns,0.8474
+npa_top-b,period_ns,0.8474
+npa_top-b,power_mw,320.125
+npa_top-b,setup_slack_ns,0.010011
+npa_top-b,synth_cells,33155
+npa_top-b,timed_endpoints,44112
+npa_top-b,wire_length_um,433066
