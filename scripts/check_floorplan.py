@@ -28,8 +28,9 @@ PIN_SIDES = {
     ],
     "npa_top": [
         (r"ch[01]_(det|coef)_", "top"),
+        (r"core_clk$", "top"),
         (r"ch[01]_tap_", "bottom"),
-        (r"(s_axi_|irq|scan_|test_mode|core_clk|axi_clk|core_rst_n|axi_rst_n)", "left"),
+        (r"(s_axi_|irq|scan_|test_mode|axi_clk|core_rst_n|axi_rst_n)", "left"),
     ],
 }
 TOP_LAYER = {"npa_part": "M5", "npa_top": "M7"}
@@ -278,6 +279,11 @@ def check_pins(results, level, design):
                 break
         else:
             wrong.append("%s belongs to no interface" % name)
+    if level == "npa_top" and "core_clk" in design["pins"]:
+        location = design["pins"]["core_clk"][1]
+        middle = (die[0] + die[2]) / 2
+        if location and abs(location[0] - middle) > 0.05 * (die[2] - die[0]):
+            wrong.append("core_clk not at the middle of the north edge")
     if level == "npa_part":
         third = (die[2] - die[0]) / 3
         for name, (layer, location, use) in design["pins"].items():
