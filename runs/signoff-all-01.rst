@@ -44,7 +44,7 @@ revisions, all passing; revision B's clock tree is revision A's.
 ============================================  ==========================  ==========================
 Own check                                     Revision A                  Revision B
 ============================================  ==========================  ==========================
-scan shift, every chain                       29,577 flops, 0 bits wrong  29,577 flops, 0 bits wrong
+scan shift, every chain                       25,308 flops, 0 bits wrong  25,308 flops, 0 bits wrong
 control outputs unknown after reset           0 of 10                     0 of 10
 SLVT share, overall                           11.1%                       11.1%
 partition utilization                         61.2%                       61.2%

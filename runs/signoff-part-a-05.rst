@@ -2,9 +2,9 @@
 .. signoff-part-a-05.rst: whole sign-off of revision A's partition
 .. ==========================================================================
 
-=====================================================
+========================================================
 signoff-part-a-05: whole sign-off of npa_part-a, part-28
-=====================================================
+========================================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. signoff-part-b-01.rst: whole sign-off of revision B's partition
 .. ==========================================================================
 
-=====================================================
+==========================================================
 signoff-part-b-01: whole sign-off of npa_part-b, part-b-01
-=====================================================
+==========================================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. signoff-top-b-01.rst: whole sign-off of revision B's top
 .. ==========================================================================
 
-=====================================================
+=======================================================
 signoff-top-b-01: whole sign-off of npa_top-b, top-b-01
-=====================================================
+=======================================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. top-05-clock-spine.rst: core_clk from the middle of the strip
 .. ==========================================================================
 
-=====================================================
-top-15 and top-16: core_clk from the middle of the strip
-=====================================================
+=======================================================
+top-15 to top-17: core_clk from the middle of the strip
+=======================================================
 
 1. Cause
 ========
