@@ -29,45 +29,21 @@
     "sync": true
   },
   "bench": {
-    "top": "npa_tb",
+    "top": "npa_part_tb",
     "files": [
-      "rtl/npa_reset_sync.sv",
-      "rtl/npa_reset_ctl.sv",
-      "rtl/npa_axi_front.sv",
-      "rtl/npa_bridge_core.sv",
-      "rtl/npa_regbus.sv",
-      "rtl/npa_sram_snap.sv",
-      "rtl/npa_sram_coef.sv",
-      "rtl/npa_engine_accept.sv",
-      "rtl/npa_engine_clear.sv",
-      "rtl/npa_engine_merge.sv",
-      "rtl/npa_engine_coef.sv",
-      "rtl/npa_engine_lms.sv",
-      "rtl/npa_engine_regs.sv",
-      "rtl/npa_engine_arbiter.sv",
-      "rtl/npa_solver_norm.sv",
-      "rtl/npa_solver_energy.sv",
-      "rtl/npa_solver_seed.sv",
-      "rtl/npa_solver_mac.sv",
-      "rtl/npa_solver_tap.sv",
-      "rtl/npa_solver.sv",
-      "rtl/npa_engine.sv",
-      "rtl/npa_top.sv",
-      "tb/npa_model.sv",
-      "tb/npa_tb.sv"
+      "tests/npa_part_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload",
-      "+test=contexts",
-      "+test=resets",
-      "+test=overrun",
-      "+test=mingap",
-      "+test=solver",
-      "+test=axi",
-      "+test=fullscale",
-      "+test=testmode"
+      "+test=workload +seed=1",
+      "+test=sectors +seed=1",
+      "+test=sectors +seed=2",
+      "+test=contexts +seed=1",
+      "+test=start +seed=1",
+      "+test=taps +seed=1",
+      "+test=rows +seed=1",
+      "+test=resets +seed=1",
+      "+test=carry +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,45 +29,21 @@
     "sync": true
   },
   "bench": {
-    "top": "npa_tb",
+    "top": "npa_part_tb",
     "files": [
-      "build/revb/rtl/npa_reset_sync.sv",
-      "build/revb/rtl/npa_reset_ctl.sv",
-      "build/revb/rtl/npa_axi_front.sv",
-      "build/revb/rtl/npa_bridge_core.sv",
-      "build/revb/rtl/npa_regbus.sv",
-      "build/revb/rtl/npa_sram_snap.sv",
-      "build/revb/rtl/npa_sram_coef.sv",
-      "build/revb/rtl/npa_engine_accept.sv",
-      "build/revb/rtl/npa_engine_clear.sv",
-      "build/revb/rtl/npa_engine_merge.sv",
-      "build/revb/rtl/npa_engine_coef.sv",
-      "build/revb/rtl/npa_engine_lms.sv",
-      "build/revb/rtl/npa_engine_regs.sv",
-      "build/revb/rtl/npa_engine_arbiter.sv",
-      "build/revb/rtl/npa_solver_norm.sv",
-      "build/revb/rtl/npa_solver_energy.sv",
-      "build/revb/rtl/npa_solver_seed.sv",
-      "build/revb/rtl/npa_solver_mac.sv",
-      "build/revb/rtl/npa_solver_tap.sv",
-      "build/revb/rtl/npa_solver.sv",
-      "build/revb/rtl/npa_engine.sv",
-      "build/revb/rtl/npa_top.sv",
-      "tb/npa_model.sv",
-      "tb/npa_tb.sv"
+      "tests/npa_part_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload +rev=B",
-      "+test=contexts +rev=B",
-      "+test=resets +rev=B",
-      "+test=overrun +rev=B",
-      "+test=mingap +rev=B",
-      "+test=solver +rev=B",
-      "+test=axi +rev=B",
-      "+test=fullscale +rev=B",
-      "+test=testmode +rev=B"
+      "+test=workload +seed=1 +rev=B",
+      "+test=sectors +seed=1 +rev=B",
+      "+test=sectors +seed=2 +rev=B",
+      "+test=contexts +seed=1 +rev=B",
+      "+test=start +seed=1 +rev=B",
+      "+test=taps +seed=1 +rev=B",
+      "+test=rows +seed=1 +rev=B",
+      "+test=resets +seed=1 +rev=B",
+      "+test=carry +seed=1 +rev=B"
     ]
   },
   "spec": "doc/spec.rst",

@@ -47,10 +47,6 @@ TOP_SIM_B      = $(TOP_RTL_B) $(MACRO_RTL) $(BENCH_FILES_B) -v $(CELL_MODELS)
 SOLVER_SIM_A   = $(filter rtl/npa_booth_mul.sv rtl/npa_solver%,$(TOP_RTL)) $(SOLVER_BENCH)
 SOLVER_SIM_B   = $(filter $(REVB)/rtl/npa_booth_mul.sv $(REVB)/rtl/npa_solver%,$(TOP_RTL_B)) $(SOLVER_BENCH)
 
-# Runs of the partition bench: its sign-off runs and the carry run
-PART_RUNS := "+test=sectors +seed=1" "+test=sectors +seed=2" "+test=contexts +seed=1" \
-             "+test=start +seed=1" "+test=taps +seed=1" "+test=rows +seed=1" \
-             "+test=resets +seed=1" "+test=carry +seed=1"
 
 # $(call bench_run,name,files,top,plusargs): one run into its own log,
 # which passes on the bench's pass line only
@@ -83,8 +79,9 @@ sim-b-top: $(REVB)/rtl.stamp
 
 sim-b-part: $(REVB)/rtl.stamp
 	@mkdir -p $(SIM_B)
-	@for run in $(PART_RUNS); do \
-	    $(call bench_run,part,$(PART_SIM_B),npa_part_tb,$$run +rev=B); \
+	@python3 scripts/design_field.py designs/npa_part_b.json bench.plusargs --lines | \
+	while read -r line; do \
+	    $(call bench_run,part,$(PART_SIM_B),npa_part_tb,$$line); \
 	done
 
 sim-b-solver: $(REVB)/rtl.stamp $(REVB)/solver_B/count.hex

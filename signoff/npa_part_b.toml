@@ -38,22 +38,3 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 80
-
-# --------------------------------------------------------------------------
-# Stand-alone bench
-# --------------------------------------------------------------------------
-
-# G0 and rows 65 to 127 never reach the top's ports, so this bench drives
-# the partition at its own. The carry run sets L0 sums at 2^32 - 1, 2^32
-# and 2^32 + 1 at lane distances 1 to 3.
-[[extra_bench]]
-top      = "npa_part_tb"
-files    = ["tests/npa_part_tb.sv"]
-plusargs = ["+test=sectors +seed=1 +rev=B",
-            "+test=sectors +seed=2 +rev=B",
-            "+test=contexts +seed=1 +rev=B",
-            "+test=start +seed=1 +rev=B",
-            "+test=taps +seed=1 +rev=B",
-            "+test=rows +seed=1 +rev=B",
-            "+test=resets +seed=1 +rev=B",
-            "+test=carry +seed=1 +rev=B"]

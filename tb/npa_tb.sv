@@ -26,6 +26,17 @@ module npa_tb;
   localparam int AXI_TIMEOUT      = 8000;
   localparam int MAX_ERRORS       = 10;
 
+  // The solver starts 149 cycles after the fall of the merge that starts
+  // it and runs 2,541 cycles. The long sectors rise MIN_GAP after that fall
+  // and keep 130 cycles clear of the solve's end, so that a fall never
+  // meets it.
+  localparam int SOLVE_START      = 149;
+  localparam int SOLVE_TIME       = 2541;
+  localparam int PRIME_GROUPS     = 300;
+  localparam int SUSTAINED_GROUPS = SOLVE_START + SOLVE_TIME - MIN_GAP - 130;
+  localparam int SUSTAINED_PLAN   = SUSTAINED_GROUPS - 100;
+  localparam int SUSTAINED_POLL   = 500;
+
   localparam bit [15:0] ID_ADDR           = 16'h0000;
   localparam bit [15:0] IRQ_STATUS_ADDR   = 16'h0004;
   localparam bit [15:0] IRQ_ENABLE_ADDR   = 16'h0008;
@@ -200,6 +211,14 @@ module npa_tb;
   int              swaps             [2];
   bit              irq_known;
 
+  realtime         edge_ns;
+  bit              both_gated;
+  bit              long_posted [2];
+  longint          sustained_from;
+  longint          sustained_to;
+  realtime         sustained_from_ns;
+  realtime         sustained_to_ns;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -225,6 +244,12 @@ module npa_tb;
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
+
+  // Time of the last rising edge and both gates as it sampled them
+  always @(posedge core_clk) begin
+    edge_ns    = $realtime;
+    both_gated = det_gate[0] === 1'b1 && det_gate[1] === 1'b1;
+  end
 
   task automatic next_cycle();
     @(negedge core_clk);
@@ -1408,6 +1433,103 @@ module npa_tb;
     end
   endtask
 
+  // Merged sectors up to the one that starts a solve, then one long sector
+  // beside that solve
+  task automatic solve_and_long_sector(int ch, int priming, longint first_start, real correlation,
+                                       output npa_sector long_sector);
+    npa_sector sector;
+    for (int i = 0; i <= priming; i++) begin
+      sector = new_sector();
+      add_correlated(sector, PRIME_GROUPS, correlation, 120.0);
+      drive_sector(ch, sector, (i == 0) ? first_start : next_start(ch));
+    end
+
+    long_sector = new_sector();
+    add_correlated(long_sector, SUSTAINED_GROUPS, correlation, 120.0);
+    long_posted[ch] = 1'b1;
+    drive_sector(ch, long_sector, next_start(ch));
+  endtask
+
+  task automatic check_solving(int ch);
+    bit [31:0] data;
+    reg_check(channel_addr(ch, STATUS), data);
+    if (data[1] !== 1'b1)
+      fail($sformatf("ch%0d solver not running at cycle %0d of the sustained window (STATUS %h)", ch,
+                     cycle, data));
+  endtask
+
+  // The window opens once both long sectors are in and STATUS shows both
+  // solves running, and closes at the first edge that samples either gate
+  // low.
+  task automatic watch_sustained();
+    longint planned_end;
+    while (!(long_posted[0] && long_posted[1] && both_gated))
+      next_cycle();
+    check_solving(0);
+    check_solving(1);
+    sustained_from    = cycle;
+    sustained_from_ns = edge_ns;
+    planned_end       = sustained_from + SUSTAINED_PLAN;
+
+    fork
+      begin
+        while (both_gated)
+          next_cycle();
+        sustained_to    = cycle;
+        sustained_to_ns = edge_ns;
+      end
+      while (both_gated && cycle + SUSTAINED_POLL < planned_end) begin
+        wait_cycles(SUSTAINED_POLL);
+        check_solving(0);
+        check_solving(1);
+      end
+    join
+  endtask
+
+  task automatic sustained_phase();
+    npa_sector long_sector [2];
+    int        priming [2];
+    int        most;
+    longint    first_start;
+    bit [15:0] skipped_before [2];
+
+    // Align the solve-starting falls of both channels
+    for (int ch = 0; ch < 2; ch++) begin
+      priming[ch]        = int'(model.channel[ch].sectors_minus_one) - model.channel[ch].merged;
+      skipped_before[ch] = model.channel[ch].skipped;
+      long_posted[ch]    = 1'b0;
+    end
+    most        = (priming[0] > priming[1]) ? priming[0] : priming[1];
+    first_start = cycle + 20;
+    for (int ch = 0; ch < 2; ch++)
+      if (next_start(ch) > first_start)
+        first_start = next_start(ch);
+    fork
+      solve_and_long_sector(0, priming[0], first_start + (most - priming[0]) * (PRIME_GROUPS + MIN_GAP),
+                            0.55, long_sector[0]);
+      solve_and_long_sector(1, priming[1], first_start + (most - priming[1]) * (PRIME_GROUPS + MIN_GAP),
+                            -0.35, long_sector[1]);
+      watch_sustained();
+    join
+
+    // A skipped fall proves that its solve was still running then
+    for (int ch = 0; ch < 2; ch++) begin
+      while (pending[ch] > 0)
+        next_cycle();
+      if (!long_sector[ch].accepted)
+        fail($sformatf("ch%0d long sector rising at cycle %0d not accepted", ch,
+                       long_sector[ch].rise_cycle));
+      if (model.channel[ch].skipped != skipped_before[ch] + 16'd1)
+        fail($sformatf("ch%0d solve ended before the long sector fell at cycle %0d (%0d sectors skipped)",
+                       ch, long_sector[ch].fall_cycle, model.channel[ch].skipped - skipped_before[ch]));
+    end
+    if (sustained_to - sustained_from < SUSTAINED_PLAN)
+      fail($sformatf("sustained window of %0d cycles (%0d to %0d), planned %0d",
+                     sustained_to - sustained_from, sustained_from, sustained_to, SUSTAINED_PLAN));
+    $display("sustained window: cycles %0d to %0d, %0d cycles", sustained_from, sustained_to,
+             sustained_to - sustained_from);
+  endtask
+
   task automatic run_workload();
     int     g0 [5] = '{60, 25, -12, 6, -3};
     int     g1 [5] = '{50, -20, 10, -5, 2};
@@ -1431,6 +1553,10 @@ module npa_tb;
       wait_solve_done(ch);
     end
     check_quiet();
+
+    sustained_phase();
+    check_quiet();
+
     for (int ch = 0; ch < 2; ch++) begin
       reg_check(channel_addr(ch, SAMPLES), samples_read[ch]);
       if (longint'(samples_read[ch]) != 4 * gated_cycles[ch])
@@ -1448,6 +1574,8 @@ module npa_tb;
              real'(4 * (gated_cycles[0] + gated_cycles[1]));
     $display("FIGURE lane_samples_per_cycle %.3f", figure);
     $display("FIGURE cycles %0d", cycle - begin_cycle);
+    $display("FIGURE sustained_from_ns %.3f", sustained_from_ns);
+    $display("FIGURE sustained_to_ns %.3f", sustained_to_ns);
   endtask
 
   // ==========================================================================

@@ -22,6 +22,8 @@ module npa_part_tb;
   localparam int DRAIN         = 16;
   localparam int LEAD          = 2;
   localparam int TARGET_HOLD   = 3;
+  localparam int SECTOR_GAP    = 160;
+  localparam int SUSTAINED_MIN = 2000;
   localparam int WATCHDOG      = 100000;
   localparam int MAX_ERRORS    = 10;
 
@@ -30,6 +32,7 @@ module npa_part_tb;
   typedef enum int {BITS_RANDOM, BITS_PATTERN, BITS_CONSTANT} bits_style_t;
   typedef enum int {NOISE_RANDOM, NOISE_TRACK, NOISE_FULL} noise_style_t;
   typedef enum int {TAPS_ZERO, TAPS_SMALL, TAPS_LARGE, TAPS_MIXED} taps_style_t;
+  typedef enum int {MARK_NONE, MARK_FIRST, MARK_LAST} window_mark_t;
 
   // ==========================================================================
   // Stimulus random numbers
@@ -72,6 +75,8 @@ module npa_part_tb;
     bit [3:0]  decided [$];
     bit [49:0] target;
     bit        half;
+    int        window_first = -1;
+    int        window_last  = -1;
   endclass
 
   // ==========================================================================
@@ -154,6 +159,19 @@ module npa_part_tb;
   int         answer_row   [8];
   bit [197:0] answer_data  [8];
   bit [5:0]   answer_known [8];
+
+  // sample count of the last row 64 answer, -1 until one comes
+  longint     samples_seen;
+
+  // sustained window of the workload run
+  window_mark_t window_mark;
+  bit           window_active;
+  bit           window_closed;
+  bit           window_from_due;
+  bit           window_to_due;
+  int           window_edges;
+  real          window_from_ns;
+  real          window_to_ns;
 
   // ==========================================================================
   // Clock
@@ -366,6 +384,8 @@ module npa_part_tb;
     if (!answer_due[slot])
       return;
     answers_checked++;
+    if (answer_row[slot] == GRADIENT_ROW)
+      samples_seen = longint'(rb_data[165 +: 33]);
     for (int f = 0; f < FIELDS; f++) begin
       expected = answer_data[slot][33*f +: 33];
       seen     = rb_data[33*f +: 33];
@@ -403,6 +423,49 @@ module npa_part_tb;
   end
 
   // ==========================================================================
+  // Sustained window monitor
+  // ==========================================================================
+
+  // Both lanes take a sample at an edge that finds the gate high, the reset
+  // released, scan off and known samples and bits. Every edge from the
+  // window's first group to its last must be such an edge.
+  always @(posedge core_clk) begin
+    bit fed;
+    fed = rst_n === 1'b1 && det_gate === 1'b1 && scan_en === 1'b0 &&
+          !$isunknown({det_sample, det_bit, ctl_half});
+    if (window_mark == MARK_FIRST) begin
+      if (window_active || window_closed)
+        fail("sustained window opened twice");
+      window_active   = 1'b1;
+      window_edges    = 0;
+      window_from_due = 1'b1;
+    end
+    if (window_active) begin
+      window_edges++;
+      if (!fed)
+        fail($sformatf("sustained window: no sample at edge %0d (det_gate %b, rst_n %b, scan_en %b)",
+                       window_edges, det_gate, rst_n, scan_en));
+      if (window_mark == MARK_LAST) begin
+        window_active = 1'b0;
+        window_closed = 1'b1;
+        window_to_due = 1'b1;
+      end
+    end
+  end
+
+  // The window runs from the falling edge after its first group was taken
+  // to the falling edge after its last, which puts one taking edge in each
+  // of its cycles and both ends inside the sector's pipeline traffic.
+  always @(negedge core_clk) begin
+    if (window_from_due)
+      window_from_ns = $realtime;
+    if (window_to_due)
+      window_to_ns = $realtime;
+    window_from_due = 1'b0;
+    window_to_due   = 1'b0;
+  end
+
+  // ==========================================================================
   // Drivers
   // ==========================================================================
 
@@ -419,6 +482,7 @@ module npa_part_tb;
     tw_data    = fill_rng.next();
     if (!target_held)
       tgt_tap = 50'(fill_rng.next());
+    window_mark = MARK_NONE;
   endtask
 
   task automatic idle(int count);
@@ -468,6 +532,10 @@ module npa_part_tb;
       det_gate   = 1'b1;
       det_sample = sector.sample[g];
       det_bit    = sector.decided[g];
+      if (g == sector.window_first)
+        window_mark = MARK_FIRST;
+      if (g == sector.window_last)
+        window_mark = MARK_LAST;
     end
     target_held = 1'b0;
 
@@ -649,18 +717,22 @@ module npa_part_tb;
 
   // Arguments are drawn one statement at a time, because simulators
   // evaluate a call's arguments in different orders.
-  function automatic sector_record random_sector(bit half);
-    int           groups;
+  function automatic sector_record styled_sector(int groups, bit half);
     bits_style_t  bits_style;
     noise_style_t noise_style;
+    bits_style  = bits_style_t'(rng.range(0, 1));
+    noise_style = rng.chance(70) ? NOISE_TRACK : NOISE_RANDOM;
+    return build_sector(groups, half, bits_style, noise_style, 0);
+  endfunction
+
+  function automatic sector_record random_sector(bit half);
+    int groups;
     case (rng.range(0, 3))
       0:       groups = rng.range(1, 12);
       1:       groups = rng.range(200, 400);
       default: groups = rng.range(20, 150);
     endcase
-    bits_style  = bits_style_t'(rng.range(0, 1));
-    noise_style = rng.chance(70) ? NOISE_TRACK : NOISE_RANDOM;
-    return build_sector(groups, half, bits_style, noise_style, 0);
+    return styled_sector(groups, half);
   endfunction
 
   // ==========================================================================
@@ -696,6 +768,68 @@ module npa_part_tb;
         idle(rng.range(0, 20));
     end
   endtask
+
+  // Read-back and taps write-out at the engine's pace (row r at 16 + 2r
+  // cycles after the fall, context c at 17 + c), then the next rise at the
+  // minimum gap
+  task automatic engine_gap(bit next_half);
+    request_cycle();
+    ctl_half = next_half;
+    for (int step = 0; step <= 2 * GRADIENT_ROW; step++) begin
+      if (step > 0)
+        next_cycle();
+      if (step % 2 == 0) begin
+        rb_req  = 1'b1;
+        rb_addr = 7'(step / 2);
+      end
+      if (step >= 1 && step <= CONTEXTS) begin
+        tw_valid = 1'b1;
+        tw_addr  = 6'(step - 1);
+        tw_data  = new_taps(TAPS_SMALL);
+      end
+    end
+    while (cycle < last_fall + SECTOR_GAP - LEAD - 1)
+      next_cycle();
+  endtask
+
+  // Long sectors at the minimum gap, the sustained window in the second
+  task automatic run_workload();
+    sector_record sector;
+    int           groups;
+    start_bench(TAPS_SMALL);
+    for (int i = 0; i < 4; i++) begin
+      groups = rng.range(2100, 2400);
+      sector = styled_sector(groups, i[0]);
+      if (i == 1) begin
+        sector.window_first = DRAIN;
+        sector.window_last  = groups - 1 - DRAIN;
+      end
+      drive_sector(sector);
+      samples_seen = -1;
+      engine_gap(~i[0]);
+      if (samples_seen != 2 * longint'(groups))
+        fail($sformatf("workload: row 64 counts %0d samples, both lanes were driven %0d", samples_seen, 2 * groups));
+    end
+  endtask
+
+  function automatic void report_workload();
+    int  cycles;
+    real span;
+    if (!window_closed) begin
+      fail("workload: no sustained window was closed");
+      return;
+    end
+    cycles = window_edges - 1;
+    span   = window_to_ns - window_from_ns;
+    if (cycles < SUSTAINED_MIN)
+      fail($sformatf("workload: sustained window of %0d cycles, under %0d", cycles, SUSTAINED_MIN));
+    if (span < 0.99 * cycles * period_ns || span > 1.01 * cycles * period_ns)
+      fail($sformatf("workload: window of %0.3f ns does not hold %0d clock cycles", span, cycles));
+    $display("FIGURE sustained_from_ns %0.3f", window_from_ns);
+    $display("FIGURE sustained_to_ns %0.3f", window_to_ns);
+    $display("FIGURE sustained_cycles %0d", cycles);
+    $display("FIGURE cycles %0d", cycle);
+  endfunction
 
   // Repeating contexts and wrap
   task automatic run_contexts();
@@ -1022,6 +1156,12 @@ module npa_part_tb;
     cycle           = 0;
     checking        = 1'b0;
     answers_checked = 0;
+    samples_seen    = -1;
+    window_mark     = MARK_NONE;
+    window_active   = 1'b0;
+    window_closed   = 1'b0;
+    window_from_due = 1'b0;
+    window_to_due   = 1'b0;
     foreach (answer_due[i])
       answer_due[i] = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
@@ -1046,6 +1186,7 @@ module npa_part_tb;
     join_none
 
     case (test_name)
+      "workload": run_workload();
       "sectors":  run_sectors();
       "contexts": run_contexts();
       "start":    run_start();
@@ -1060,6 +1201,8 @@ module npa_part_tb;
     foreach (answer_due[i])
       if (answer_due[i])
         fail("read-back answer still outstanding at the end");
+    if (test_name == "workload")
+      report_workload();
     finish_bench();
   end
 
