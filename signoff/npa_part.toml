@@ -23,6 +23,16 @@ name = "shift"
 sdc = ["constraints/npa_part_shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+# Power and drop are taken over the workload's long sector, in which every
+# lane takes a sample each cycle (specification, section 11.7).
+[power]
+from_ns = "sustained_from_ns"
+to_ns   = "sustained_to_ns"
+
+# --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
 
@@ -88,15 +98,6 @@ name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/macro/fakeregfile_64x64.v"]
-
-# The top's SRAMs, for the bench that tests the partition where it stands
-[[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/macro/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/macro/fakeram7_128x64.v"]
 
 # --------------------------------------------------------------------------
 # Scan

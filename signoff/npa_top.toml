@@ -31,6 +31,16 @@ name = "shift"
 sdc = ["constraints/npa_top_shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+# Power is taken over the workload's last phase, in which both channels
+# are in sector with both solves running (specification, section 11.7).
+[power]
+from_ns = "sustained_from_ns"
+to_ns   = "sustained_to_ns"
+
+# --------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # --------------------------------------------------------------------------
 
