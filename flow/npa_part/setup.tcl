@@ -60,7 +60,7 @@ set part_pin_ver_layer M5
 
 set part_strap_width   0.12
 set part_strap_spacing 0.072
-set part_strap_pitch   2.976
+set part_strap_pitch   1.488
 
 # --------------------------------------------------------------------------
 # Scan
@@ -76,3 +76,38 @@ set scan_band_height 5.0
 set place_density      0.70
 set route_signal       M2-M5
 set route_clock        M4-M5
+
+# --------------------------------------------------------------------------
+# Margin kept for change 1
+# --------------------------------------------------------------------------
+
+# Change 1 of the B-stepping loads bit 31 of each lane's L0 sum with spare
+# gates about 40 um away and takes it on to the valid register, which
+# costs the path about 65 ps (run part-b-02). Placement and both repairs
+# hold the path into the sum register's bit 31 that much and more short
+# of the period, so that revision A keeps the margin (specification,
+# section 11.4). Each stage's report is taken without it.
+set part_change1_margin 90.0
+
+proc part_change1_pins {} {
+    set pins {}
+    foreach inst [[flow_block] getInsts] {
+        if {[regexp {u_acc\.sum_row_q\\?\[31\\?\]} [$inst getName]]} {
+            lappend pins [get_pins [$inst getName]/D]
+        }
+    }
+    if {[llength $pins] != 2} {
+        error "setup: [llength $pins] registers of bit 31 of L0, not one a lane"
+    }
+    return $pins
+}
+
+proc part_hold_change1_margin {} {
+    set period [get_property [get_clocks core_clk] period]
+    set_max_delay [expr {$period - $::part_change1_margin}] -to [part_change1_pins]
+    puts [format "setup: paths into bit 31 of L0 held to %.1f ps" [expr {$period - $::part_change1_margin}]]
+}
+
+proc part_release_change1_margin {} {
+    unset_path_exceptions -to [part_change1_pins]
+}
