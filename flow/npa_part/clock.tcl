@@ -127,6 +127,7 @@ foreach {ram branch} $ram_branches {
 # registers' mean clock arrival.
 set ::clock_tree_built 1
 flow_shift_scenes
+part_hold_change1_margin
 
 # --------------------------------------------------------------------------
 # Repair
@@ -152,6 +153,7 @@ check_power_grid -net VSS
 # Results
 # --------------------------------------------------------------------------
 
+part_release_change1_margin
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $::env(FLOW_BUILD)/reports/4_cts_skew.rpt
 report_clock_latency -digits 1 >> $::env(FLOW_BUILD)/reports/4_cts_skew.rpt

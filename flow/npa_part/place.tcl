@@ -6,6 +6,7 @@ source $::env(FLOW_ROOT)/flow/npa_part/setup.tcl
 flow_load
 
 set_routing_layers -signal $route_signal -clock $route_clock
+part_hold_change1_margin
 
 # --------------------------------------------------------------------------
 # Global placement
@@ -53,6 +54,7 @@ check_power_grid -net VSS
 # Results
 # --------------------------------------------------------------------------
 
+part_release_change1_margin
 estimate_parasitics -placement
 flow_report 3_place
 flow_save

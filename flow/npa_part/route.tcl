@@ -14,6 +14,7 @@ flow_load {SS FF}
 # --------------------------------------------------------------------------
 
 flow_shift_scenes
+part_hold_change1_margin
 
 set reports $::env(FLOW_BUILD)/reports
 set_routing_layers -signal $route_signal -clock $route_clock
@@ -96,5 +97,6 @@ check_antennas -report_file $reports/5_route_antenna.rpt
 # Results
 # --------------------------------------------------------------------------
 
+part_release_change1_margin
 flow_report 5_route
 flow_save

@@ -169,6 +169,7 @@ detailed_placement
 
 set_mode func
 source $::env(FLOW_ROOT)/flow/npa_top/axi_window.tcl
+top_hold_change2_margin
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
@@ -181,6 +182,7 @@ global_connect
 # Results
 # --------------------------------------------------------------------------
 
+top_release_change2_margin
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1

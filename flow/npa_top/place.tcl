@@ -6,12 +6,13 @@ source $::env(FLOW_ROOT)/flow/npa_top/setup.tcl
 flow_load
 
 set_routing_layers -signal $route_signal -clock $route_clock
+top_hold_change2_margin
 
 # --------------------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # --------------------------------------------------------------------------
 # Spare groups
@@ -53,6 +54,7 @@ check_placement -verbose
 # Results
 # --------------------------------------------------------------------------
 
+top_release_change2_margin
 estimate_parasitics -placement
 flow_report 3_place
 flow_save

@@ -17,6 +17,7 @@ flow_load {SS FF}
 # corners.
 flow_shift_scenes
 source $::env(FLOW_ROOT)/flow/npa_top/axi_window.tcl
+top_hold_change2_margin
 
 # --------------------------------------------------------------------------
 # Global route
@@ -108,6 +109,7 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
 # Results
 # --------------------------------------------------------------------------
 
+top_release_change2_margin
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 flow_report 5_route

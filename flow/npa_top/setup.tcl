@@ -50,5 +50,39 @@ set scan_column_width        5.0
 # --------------------------------------------------------------------------
 
 set place_density            0.60
+
+# Another seed gives a second placement on which to judge a change
+set place_seed               [expr {[info exists ::env(FLOW_PLACE_SEED)] ? $::env(FLOW_PLACE_SEED) : 1}]
 set route_signal             M2-M7
 set route_clock              M4-M7
+
+# --------------------------------------------------------------------------
+# Margin kept for change 2
+# --------------------------------------------------------------------------
+
+# Change 2 of the B-stepping drives each tap's carry-in from the sign and
+# the guard bit through two spare gates in place of one inverter, and the
+# nearest spares stand up to about 17 um away, which cost a tap's path up
+# to 71 ps (run top-b-02). Placement and both repairs hold the paths
+# through the eight carry-in nets that much and more short of the period,
+# so that revision A keeps the margin. Each stage's report is taken
+# without it.
+set top_change2_margin 80.0
+
+proc top_change2_nets {} {
+    set nets [get_nets {u_eng*.u_solver.u_tap*.carry_in}]
+    if {[llength $nets] != 8} {
+        error "setup: [llength $nets] tap carry-in nets, not 8"
+    }
+    return $nets
+}
+
+proc top_hold_change2_margin {} {
+    set period [get_property [get_clocks core_clk] period]
+    set_max_delay [expr {$period - $::top_change2_margin}] -through [top_change2_nets]
+    puts [format "setup: paths through the tap carry-ins held to %.1f ps" [expr {$period - $::top_change2_margin}]]
+}
+
+proc top_release_change2_margin {} {
+    unset_path_exceptions -through [top_change2_nets]
+}
