@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: FORCE all clean ci lint sim model-run early check check-selftest equiv-part equiv-top sources \
+.PHONY: FORCE all clean ci lint sim sim-part model-run early check check-selftest equiv-part equiv-top sources \
         synth-part floorplan-part place-part cts-part route-part final-part abstract-part         synth-top floorplan-top place-top cts-top route-top final-top
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -69,6 +69,21 @@ sim:
 	    $(call simulate,$(TOP_RTL) $(MACRO_RTL) $(BENCH_FILES) -v $(CELL_MODELS),$(BENCH_TOP),1,$$args) > $(BUILD)/sim/$${args//[ +=\/]/_}.log 2>&1 \
 	        || { tail -n 20 $(BUILD)/sim/$${args//[ +=\/]/_}.log; exit 1; }; \
 	    tail -n 1 $(BUILD)/sim/$${args//[ +=\/]/_}.log; \
+	done
+
+# The partition's own bench, every run of its design file
+PART_BENCH_FILES = $(call json_list,designs/npa_part.json,bench.files)
+
+sim-part:
+	@mkdir -p $(BUILD)/sim
+	@python3 scripts/design_field.py designs/npa_part.json bench.plusargs --lines | \
+	while read -r args; do \
+	    echo "bench: $$args"; \
+	    log=$(BUILD)/sim/part_$${args//[ +=\/]/_}.log; \
+	    $(call simulate,$(PART_RTL) $(MACRO_RTL) $(PART_BENCH_FILES) -v $(CELL_MODELS),npa_part_tb,1,$$args) \
+	        > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    grep -qx 'BENCH PASS' $$log || { tail -n 20 $$log; exit 1; }; \
+	    tail -n 1 $$log; \
 	done
 
 # The reference model on its fixed cases
@@ -386,29 +401,37 @@ sources: $(PART)/6_final.odb $(TOP)/6_final.odb
 
 # Revision B's own checks read its netlists and RTL. Its clock trees are
 # revision A's, which the metal-only changes leave alone.
-CHECKS_B := check-scan check-reset-x check-slvt check-util check-pairs flat-timing check-top-ir
+CHECKS_B := check-scan check-reset-x check-slvt check-util check-pairs flat-timing check-top-ir check-ir-sum
 
 checks-b: $(addprefix checks-b-,$(CHECKS_B))
 
 checks-b-%: rtl-b $(PART_B)/6_final.odb $(TOP_B)/6_final.odb
-	$(MAKE) $* PART=$(PART_B) TOP=$(TOP_B) CHECKS=$(BUILD)/checks_b TOP_RTL="$(TOP_RTL_B)" TOP_IR_VARIANT=b
+	$(MAKE) $* CHECK_PART=$(PART_B) CHECK_TOP=$(TOP_B) CHECKS=$(BUILD)/checks_b TOP_RTL="$(TOP_RTL_B)" TOP_IR_VARIANT=b
 
 xor-b: $(PART_B)/6_final.gds $(TOP_B)/6_final.gds
 	$(MAKE) gds-xor XOR_A=$(PART)/6_final.gds XOR_B=$(PART_B)/6_final.gds XOR_TOP=npa_part
 	$(MAKE) gds-xor XOR_A=$(TOP)/6_final.gds XOR_B=$(TOP_B)/6_final.gds XOR_TOP=npa_top
 
 # One whole run at a time, each partition ahead of its top, whose level
-# check reads the partition's verdict. SIGNOFF_FLAGS=--release adds the
-# release bars. Every run and check goes ahead when
-# one before it fails, and the target fails at the end.
-SIGNOFF_RUNS  := "signoff/npa_part.toml" "signoff/npa_top.toml" \
-                 "signoff/npa_part.toml -D variant=b" "signoff/npa_top.toml -D variant=b"
-SIGNOFF_FLAGS ?=
+# check reads the partition's verdict. SIGNOFF_RELEASE=1 follows each
+# whole run with a release run of the same configuration in a folder of
+# its own, and SIGNOFF_FLAGS reaches the whole runs (--record, for one).
+# Every run and check goes ahead when one before it fails, and the target
+# fails at the end. The drop over both levels needs the partitions' whole
+# runs, so it comes last.
+SIGNOFF_CONFIGS := npa_part:a npa_top:a npa_part:b npa_top:b
+SIGNOFF_FLAGS   ?=
+SIGNOFF_RELEASE ?=
 
 signoff: all revision-b synth-b-part synth-b-top
 	@failed=0; \
-	for run in $(SIGNOFF_RUNS); do \
-	    signoff run $$run $(SIGNOFF_FLAGS) || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    level=$${config%:*}; variant=$${config#*:}; \
+	    signoff run signoff/$$level.toml -D variant=$$variant $(SIGNOFF_FLAGS) || failed=1; \
+	    if [ -n "$(SIGNOFF_RELEASE)" ]; then \
+	        signoff run signoff/$$level.toml -D variant=$$variant --release \
+	            --out $(BUILD)/signoff/$$level-$$variant.release || failed=1; \
+	    fi; \
 	done; \
 	$(MAKE) checks || failed=1; \
 	$(MAKE) checks-b || failed=1; \

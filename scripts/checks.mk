@@ -2,16 +2,21 @@
 # checks.mk: the project's own checks beside the sign-off command
 # ==========================================================================
 
-.PHONY: checks check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing check-top-ir checks-selftest
+.PHONY: checks check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing check-top-ir \
+        check-ir-sum checks-selftest
 
 CHECKS := $(BUILD)/checks
+
+# Layouts that the checks read; revision B's checks name its own
+CHECK_PART ?= $(PART)
+CHECK_TOP  ?= $(TOP)
 
 # Layout stages that the checks read
 CHECK_STAGE ?= 6_final
 SKEW_STAGE  ?= 4_cts
 FLAT_STAGE  ?= 6_final
 
-checks: check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing check-top-ir
+checks: check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing check-top-ir check-ir-sum
 
 # Limits of the specification, section 11.8. The partition's own tree is
 # held to 400 ps of insertion, which bounds the latency that its registers
@@ -35,8 +40,8 @@ $(CHECKS)/cells.v: scripts/cell_models.py
 
 # The top runs with its partitions linked in, so chains 0 to 15 are
 # shifted through the partitions' netlists from the top's ports.
-SCAN_PART_NETLIST ?= $(PART)/$(CHECK_STAGE).v
-SCAN_TOP_NETLIST  ?= $(TOP)/$(CHECK_STAGE).v
+SCAN_PART_NETLIST ?= $(CHECK_PART)/$(CHECK_STAGE).v
+SCAN_TOP_NETLIST  ?= $(CHECK_TOP)/$(CHECK_STAGE).v
 
 count_lines  = $(or $(shell grep -csE '$(1)' $(2)),0)
 scan_models  = tests/npa_scan_shift.sv $(MACRO_RTL) -v $(CHECKS)/cells.v
@@ -69,10 +74,10 @@ UTIL_LEFS := $(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_
              $(PLATFORM)/lef/fakeregfile_64x64.lef
 
 check-slvt:
-	@python3 scripts/check_slvt.py $(SLVT_LIMIT) $(PART)/$(CHECK_STAGE).v $(TOP)/$(CHECK_STAGE).v
+	@python3 scripts/check_slvt.py $(SLVT_LIMIT) $(CHECK_PART)/$(CHECK_STAGE).v $(CHECK_TOP)/$(CHECK_STAGE).v
 
 check-util:
-	@python3 scripts/check_util.py util_npa_part $(PART)/$(CHECK_STAGE).def $(UTIL_LEFS) $(UTIL_LIMITS)
+	@python3 scripts/check_util.py util_npa_part $(CHECK_PART)/$(CHECK_STAGE).def $(UTIL_LEFS) $(UTIL_LIMITS)
 
 # --------------------------------------------------------------------------
 # Clock skew and insertion delay
@@ -100,11 +105,11 @@ check-skew-%:
 # and time the whole strip, one mode at one corner each.
 FLAT          := $(CHECKS)/flat
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
-FLAT_INPUTS   := $(foreach level,$(PART) $(TOP),$(level)/$(FLAT_STAGE).v $(level)/$(FLAT_STAGE).spef)
+FLAT_INPUTS   := $(foreach level,$(CHECK_PART) $(CHECK_TOP),$(level)/$(FLAT_STAGE).v $(level)/$(FLAT_STAGE).spef)
 
 flat_environment = FLOW_ROOT=$(ROOT) FLOW_THREADS=$(TOOL_THREADS) \
-                   FLAT_PART_NETLIST=$(PART)/$(FLAT_STAGE).v FLAT_TOP_NETLIST=$(TOP)/$(FLAT_STAGE).v \
-                   FLAT_PART_SPEF=$(PART)/$(FLAT_STAGE).spef FLAT_TOP_SPEF=$(TOP)/$(FLAT_STAGE).spef
+                   FLAT_PART_NETLIST=$(CHECK_PART)/$(FLAT_STAGE).v FLAT_TOP_NETLIST=$(CHECK_TOP)/$(FLAT_STAGE).v \
+                   FLAT_PART_SPEF=$(CHECK_PART)/$(FLAT_STAGE).spef FLAT_TOP_SPEF=$(CHECK_TOP)/$(FLAT_STAGE).spef
 
 flat-timing:
 	@mkdir -p $(FLAT)
@@ -134,14 +139,21 @@ flat-timing:
 PAIRS       := $(CHECKS)/pairs
 PAIR_LIMITS := --noncommon-ps 400 --skew-pct 5
 
+# PAIRS_NEAR=M lists the pairs within M ps of a limit, PAIRS_WORST=N the N
+# worst of each figure, with the branch and partition pin of each side.
+PAIRS_NEAR  ?=
+PAIRS_WORST ?=
+pair_list    = $(if $(PAIRS_NEAR)$(PAIRS_WORST),--pairs $(PAIRS)/pairs_all.txt \
+               $(if $(PAIRS_NEAR),--near $(PAIRS_NEAR)) $(if $(PAIRS_WORST),--worst $(PAIRS_WORST)))
+
 check-pairs:
 	@mkdir -p $(PAIRS)
-	@rm -f $(PAIRS)/pairs.txt
-	@if [ -f $(TOP)/$(FLAT_STAGE).spef ] && [ -f $(PART)/$(FLAT_STAGE).spef ]; then \
-	    ( $(flat_environment) FLAT_OUTPUT=$(PAIRS)/pairs.txt \
+	@rm -f $(PAIRS)/pairs.txt $(PAIRS)/pairs_all.txt
+	@if [ -f $(CHECK_TOP)/$(FLAT_STAGE).spef ] && [ -f $(CHECK_PART)/$(FLAT_STAGE).spef ]; then \
+	    ( $(flat_environment) FLAT_OUTPUT=$(PAIRS)/pairs.txt FLAT_DETAIL=$(PAIRS)/pairs_all.txt \
 	      sta -no_init -exit scripts/clock_pairs.tcl > $(PAIRS)/pairs.log 2>&1 ) || true; \
 	fi
-	@python3 scripts/clock_pairs.py pairs_npa_top $(PAIRS)/pairs.txt $(PAIR_LIMITS)
+	@python3 scripts/clock_pairs.py pairs_npa_top $(PAIRS)/pairs.txt $(PAIR_LIMITS) $(pair_list)
 
 # --------------------------------------------------------------------------
 # Static drop of the top's grid
@@ -160,12 +172,22 @@ TOP_IR_VARIANT ?= a
 check-top-ir:
 	@mkdir -p $(TOP_IR)
 	@rm -f $(TOP_IR)/ir.txt
-	@if [ -f $(TOP)/$(CHECK_STAGE).odb ]; then \
-	    ( $(call stage_env,npa_top) TOP_IR_VARIANT=$(TOP_IR_VARIANT) FLOW_INPUT=$(TOP)/$(CHECK_STAGE).odb \
+	@if [ -f $(CHECK_TOP)/$(CHECK_STAGE).odb ]; then \
+	    ( $(call stage_env,npa_top) FLOW_PART_VIEWS=$(CHECK_PART)/abstract TOP_IR_VARIANT=$(TOP_IR_VARIANT) FLOW_INPUT=$(CHECK_TOP)/$(CHECK_STAGE).odb \
 	      FLOW_OUTPUT=$(TOP_IR)/ir $(call layout,scripts/top_ir.tcl,$(TOP_IR)/ir.log) ) || true; \
 	fi
 	@python3 scripts/check_top_ir.py ir_npa_top $(TOP_IR)/ir.txt $(TOP_IR_LIMIT) \
-	    --database $(TOP)/$(CHECK_STAGE).odb
+	    --database $(CHECK_TOP)/$(CHECK_STAGE).odb
+
+# Over both levels, the top's drop at a partition's stacks and the
+# partition's own worst drop, from its whole sign-off run, add up to at
+# most 3% a rail. The sum needs that run, so it follows it in make
+# signoff and does not run in CI.
+TOP_IR_SUM_LIMIT := --sum-limit-pct 3.0
+
+check-ir-sum:
+	@python3 scripts/check_top_ir.py ir_sum_npa_top $(TOP_IR)/ir.txt $(TOP_IR_SUM_LIMIT) \
+	    --block-report $(BUILD)/signoff/npa_part-$(TOP_IR_VARIANT)/report.json
 
 # --------------------------------------------------------------------------
 # Each check refuses a bad input
@@ -194,3 +216,5 @@ checks-selftest: $(CHECKS)/cells.v
 	    $(PAIR_LIMITS))
 	@$(call expect_fail,ir_npa_top,python3 scripts/check_top_ir.py ir_npa_top tests/cases/top_ir_high.txt \
 	    $(TOP_IR_LIMIT))
+	@$(call expect_fail,ir_sum_npa_top,python3 scripts/check_top_ir.py ir_sum_npa_top tests/cases/top_ir_sum_high.txt \
+	    $(TOP_IR_SUM_LIMIT) --block-report tests/cases/part_ir_report.json)

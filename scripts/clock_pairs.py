@@ -3,6 +3,7 @@
 # clock_pairs.py: non-common latency and skew of talking registers
 # ==========================================================================
 """Usage: clock_pairs.py NAME FIGURES --noncommon-ps T --skew-pct P
+                      [--pairs DETAIL [--near M] [--worst N]]
 
 FIGURES is the file that clock_pairs.tcl wrote from the flat netlists:
 for each clock, over every endpoint's worst setup path within it, the
@@ -10,6 +11,9 @@ largest clock latency behind the point where launch and capture part,
 and the largest skew between two flops. The latency must stay within
 T ps and the skew within P% of the period. Prints one line a clock and
 exits 1 on a miss or on a file without figures.
+
+DETAIL is the file of every pair. The pairs within M ps of either
+limit, and the N worst by each figure, are listed after the results.
 """
 import argparse
 import os
@@ -35,12 +39,53 @@ def read_figures(path):
     return clocks, notes
 
 
+PAIR_FIELDS = ("clock", "skew", "noncommon", "launch_latency", "capture_latency", "split_arrival",
+               "launch", "capture", "split", "launch_branch", "capture_branch", "launch_entry",
+               "capture_entry")
+
+
+def read_pairs(path):
+    pairs = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == len(PAIR_FIELDS) + 1 and words[0] == "pair":
+                pair = dict(zip(PAIR_FIELDS, words[1:]))
+                for key in PAIR_FIELDS[1:6]:
+                    pair[key] = float(pair[key])
+                pairs.append(pair)
+    return pairs
+
+
+def side(pin, latency, branch, entry, split_arrival):
+    where = "top" if entry == "-" else "partition pin %s ps" % entry
+    return "%s at %.1f ps (%.1f behind the split, branch %s, %s)" % \
+        (pin, split_arrival + latency, latency, branch, where)
+
+
+def list_pairs(name, pairs, figure, limit, near, worst):
+    ranked = sorted(pairs, key=lambda pair: -pair[figure])
+    close = [pair for pair in ranked if pair[figure] >= limit - near]
+    print("%-16s   %s %s: %d within %.1f ps of %.1f ps" %
+          (name, pairs[0]["clock"], figure, len(close), near, limit))
+    for pair in close if len(close) >= worst else ranked[:worst]:
+        print("%-16s     %.1f ps, split %s at %.1f ps" % (name, pair[figure], pair["split"], pair["split_arrival"]))
+        print("%-16s       launch  %s" % (name, side(pair["launch"], pair["launch_latency"], pair["launch_branch"],
+                                                      pair["launch_entry"], pair["split_arrival"])))
+        print("%-16s       capture %s" % (name, side(pair["capture"], pair["capture_latency"],
+                                                      pair["capture_branch"], pair["capture_entry"],
+                                                      pair["split_arrival"])))
+
+
 def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("name")
     parser.add_argument("figures")
     parser.add_argument("--noncommon-ps", type=float, required=True)
     parser.add_argument("--skew-pct", type=float, required=True)
+    parser.add_argument("--pairs")
+    parser.add_argument("--near", type=float, default=0.0)
+    parser.add_argument("--worst", type=int, default=0)
     args = parser.parse_args()
 
     noncommon_limit = "non-common <= %.0f ps" % args.noncommon_ps
@@ -62,6 +107,18 @@ def main():
                          values["noncommon_max"] <= args.noncommon_ps and values["skew_max"] <= skew_limit)
     for note in notes:
         print("%-16s   %s" % (args.name, note))
+
+    if args.pairs:
+        pairs = read_pairs(args.pairs) if os.path.exists(args.pairs) else []
+        if not pairs:
+            result(args.name, "no pairs in %s" % args.pairs, noncommon_limit, False)
+            return 1
+        for clock, values in clocks:
+            of_clock = [pair for pair in pairs if pair["clock"] == clock]
+            if of_clock:
+                list_pairs(args.name, of_clock, "skew", args.skew_pct / 100 * values["period"],
+                           args.near, args.worst)
+                list_pairs(args.name, of_clock, "noncommon", args.noncommon_ps, args.near, args.worst)
     return 0 if passed else 1
 
 

@@ -84,6 +84,28 @@ proc flop {name} {
     regexp {^(SDF|DFF)} [get_property [get_cells [instance_of $name]] ref_name]
 }
 
+# A partition flop's clock enters its block at the first pin inside it.
+proc entry {path} {
+    foreach name $path {
+        if {[string first / [instance_of $name]] >= 0} {
+            return [format %.1f [expr {[arrival $name] / $::late_derate}]]
+        }
+    }
+    return -
+}
+
+# The branch is the first cell of a clock path behind the split.
+proc branch {path common} {
+    set name [instance_of [lindex $path $common+1]]
+    expr {$name eq "" ? "-" : $name}
+}
+
+# Every pair with its latencies, when a file is named for them
+set detail ""
+if {[info exists ::env(FLAT_DETAIL)] && $::env(FLAT_DETAIL) ne ""} {
+    set detail [open $::env(FLAT_DETAIL) w]
+}
+
 set out [open $::env(FLAT_OUTPUT) w]
 foreach clock {core_clk axi_clk} {
     set pairs [clock_pairs $clock]
@@ -114,6 +136,13 @@ foreach clock {core_clk axi_clk} {
             set skew_max $skew
             set skew_pair "[lindex $launch end] [lindex $capture end]"
         }
+        if {$detail ne ""} {
+            puts $detail [format "pair %s %.1f %.1f %.1f %.1f %.1f %s %s %s %s %s %s %s" $clock $skew $noncommon \
+                $launch_latency $capture_latency [expr {$split / $late_derate}] \
+                [lindex $launch end] [lindex $capture end] [lindex $launch $common] \
+                [branch $launch $common] [branch $capture $common] \
+                [entry $launch] [entry $capture]]
+        }
     }
     puts $out [format "clock %s period %.1f pairs %d noncommon_max %.1f skew_max %.1f" \
         $clock [get_property [get_clocks $clock] period] [llength $pairs] $noncommon_max $skew_max]
@@ -121,3 +150,6 @@ foreach clock {core_clk axi_clk} {
     puts $out "# $clock skew: $skew_pair"
 }
 close $out
+if {$detail ne ""} {
+    close $detail
+}

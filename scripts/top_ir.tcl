@@ -64,6 +64,7 @@ report_power -digits 4 > ${output}_power.rpt
 # --------------------------------------------------------------------------
 
 set scene     [sta::cmd_scene]
+set block_instances [dict create]
 set parts_mw  0.0
 set srams_mw  0.0
 set cells_mw  0.0
@@ -72,6 +73,7 @@ foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set liberty_mw [expr {1e3 * [lindex [sta::instance_power $cell $scene] 3]}]
     if {$master in $flow_blocks} {
+        dict set block_instances $name $master
         if {![dict exists $block_mw $master]} {
             error "top_ir: runs/signoff.csv records no power_mw of $master"
         }
@@ -196,5 +198,16 @@ foreach net {VDD VSS} {
     puts $figures [format "net %s supply_mv %.1f drop_mv %.3f drop_pct %.3f points %d at %s x %.3f y %.3f" \
         $net [expr {1e3 * $supply}] [expr {1e3 * $worst}] [expr {100 * $worst / $supply}] \
         [llength [dict get $points $net]] {*}$place]
+
+    # Each partition's stacks, for the sum with its own drop
+    foreach line [lrange [read_lines ${output}_$net.voltage.csv] 1 end] {
+        lassign [split $line ,] instance terminal layer x y voltage
+        if {$voltage eq "" || ![dict exists $block_instances $instance]} {
+            continue
+        }
+        set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
+        puts $figures [format "block %s net %s drop_mv %.3f drop_pct %.3f" \
+            $instance $net [expr {1e3 * $drop}] [expr {100 * $drop / $supply}]]
+    }
 }
 close $figures
