@@ -397,7 +397,7 @@ sources: $(PART)/6_final.odb $(TOP)/6_final.odb
 # Sign-off of both revisions
 # --------------------------------------------------------------------------
 
-.PHONY: signoff checks-b xor-b $(addprefix checks-b-,$(CHECKS_B))
+.PHONY: signoff drop-maps checks-b xor-b $(addprefix checks-b-,$(CHECKS_B))
 
 # Revision B's own checks read its netlists and RTL. Its clock trees are
 # revision A's, which the metal-only changes leave alone.
@@ -437,6 +437,14 @@ signoff: all revision-b synth-b-part synth-b-top
 	$(MAKE) checks-b || failed=1; \
 	$(MAKE) xor-b || failed=1; \
 	exit $$failed
+
+# Pictures of each level's worst rail, committed with the sign-off figures:
+# the partition's from its whole run, the top's from its own drop check
+drop-maps:
+	python3 scripts/drop_map.py $(BUILD)/signoff/npa_part-a/ir/VDD.voltage.csv --net VDD --supply 0.63 \
+	    --width 200 --zoom 3 --out doc/images/npa_part_drop_vdd.png
+	python3 scripts/drop_map.py $(BUILD)/checks/top_ir/ir_VDD.voltage.csv --net VDD --supply 0.63 \
+	    --width 1400 --out doc/images/npa_top_drop_vdd.png
 
 # --------------------------------------------------------------------------
 # Continuous integration
