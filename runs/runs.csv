@@ -45,3 +45,12 @@ top-16,npa_top,final,16.7,0.0,8.5,0,0,,52077,top-05-clock-spine.rst
 top-17,npa_top,final,18.8,0.0,8.9,0,0,50282.6,54846,revb-01.rst
 part-b-01,npa_part_b,final,17.3,0.0,8.8,0,0,5672.5,24651,revb-01.rst
 top-b-01,npa_top_b,final,5.4,0.0,8.9,0,0,50282.6,54846,revb-01.rst
+top-18,npa_top,final,1.1,0.0,8.3,1,0,50140.5,52663,top-06-skew-branch.rst
+part-29,npa_part,final,32.4,0.0,7.6,,0,,,part-07-sustained-drop.rst
+part-b-02,npa_part_b,final,-12.8,-15.5,7.5,,0,,,part-07-sustained-drop.rst
+top-19,npa_top,final,29.1,0.0,9.1,,0,,,part-07-sustained-drop.rst
+top-b-02,npa_top_b,final,-35.5,,9.1,,0,,,part-07-sustained-drop.rst
+part-30,npa_part,final,35.3,0.0,9.5,21,0,5780,25581,part-07-sustained-drop.rst
+part-b-03,npa_part_b,final,35.3,0.0,9.5,21,0,5780,25581,part-07-sustained-drop.rst
+top-20,npa_top,final,30.3,0.0,9.8,81,0,50384,52988,part-07-sustained-drop.rst
+top-b-03,npa_top_b,final,15.3,0.0,9.8,81,0,50384,52988,part-07-sustained-drop.rst
