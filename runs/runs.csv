@@ -50,7 +50,7 @@ part-29,npa_part,final,32.4,0.0,7.6,,0,,,part-07-sustained-drop.rst
 part-b-02,npa_part_b,final,-12.8,-15.5,7.5,,0,,,part-07-sustained-drop.rst
 top-19,npa_top,final,29.1,0.0,9.1,,0,,,part-07-sustained-drop.rst
 top-b-02,npa_top_b,final,-35.5,,9.1,,0,,,part-07-sustained-drop.rst
-part-30,npa_part,final,35.3,0.0,9.5,21,0,5780,25581,part-07-sustained-drop.rst
-part-b-03,npa_part_b,final,35.3,0.0,9.5,21,0,5780,25581,part-07-sustained-drop.rst
-top-20,npa_top,final,30.3,0.0,9.8,81,0,50384,52988,part-07-sustained-drop.rst
-top-b-03,npa_top_b,final,15.3,0.0,9.8,81,0,50384,52988,part-07-sustained-drop.rst
+part-30,npa_part,final,35.3,0.0,9.5,0,0,5780,25581,part-07-sustained-drop.rst
+part-b-03,npa_part_b,final,35.3,0.0,9.5,0,0,5780,25581,part-07-sustained-drop.rst
+top-20,npa_top,final,30.3,0.0,9.8,0,0,50384,52988,part-07-sustained-drop.rst
+top-b-03,npa_top_b,final,15.3,0.0,9.8,0,0,50384,52988,part-07-sustained-drop.rst
