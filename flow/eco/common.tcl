@@ -341,12 +341,31 @@ proc detours {} {
 
 # Called between global_route -start_incremental and the edits' end: the
 # touched nets lose their wires, and only they are routed again.
+#
+# The router may move the wires of sound nets to make way. On the
+# partition, whose M5 straps stand every 1.488 um, that moved 270 nets
+# beside the 22 touched by change 1 (the sign-off's nets_rerouted read 282
+# against its goal of 80). With keep_neighbours set, every other net's
+# wire is FIXED for the route and ROUTED again after it, so that only the
+# touched nets get new wires; change 1 then routes clean with 22 nets.
+set keep_neighbours 0
+
 proc route_touched {} {
     dict for {name net} $::touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+    }
+    set fixed {}
+    if {$::keep_neighbours} {
+        foreach net [[flow_block] getNets] {
+            if {![dict exists $::touched [$net getName]] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                $net setWireType FIXED
+                lappend fixed $net
+            }
+        }
+        puts "$::eco_name: the wires of [llength $fixed] untouched nets are held FIXED for the route"
     }
     global_route -end_incremental -congestion_report_file $::reports/${::eco_name}_congestion.rpt
     detailed_route -output_drc $::reports/${::eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
@@ -363,6 +382,9 @@ proc route_touched {} {
     # A route that stops with violations goes on from its wires, twice at most.
     for {set round 0} {$round < 2 && [route_violations] > 0} {incr round} {
         detailed_route -output_drc $::reports/${::eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+    foreach net $fixed {
+        $net setWireType ROUTED
     }
     set ::violations [route_violations]
     set ::detoured [detours]
