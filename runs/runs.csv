@@ -54,3 +54,5 @@ part-30,npa_part,final,35.3,0.0,9.5,0,0,5780,25581,part-07-sustained-drop.rst
 part-b-03,npa_part_b,final,35.3,0.0,9.5,0,0,5780,25581,part-07-sustained-drop.rst
 top-20,npa_top,final,30.3,0.0,9.8,0,0,50384,52988,part-07-sustained-drop.rst
 top-b-03,npa_top_b,final,15.3,0.0,9.8,0,0,50384,52988,part-07-sustained-drop.rst
+part-b-04,npa_part_b,final,35.3,0.0,9.5,,0,5780,25581,signoff-all-02.rst
+top-b-04,npa_top_b,final,15.3,0.0,9.8,,0,50384,52988,signoff-all-02.rst

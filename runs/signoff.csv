@@ -40,11 +40,11 @@ npa_part-b,excepted_endpoints,8
 npa_part-b,exceptions,5
 npa_part-b,hold_slack_ns,0.009385
 npa_part-b,period_ns,0.8474
-npa_part-b,power_mw,87.3979
-npa_part-b,setup_slack_ns,0.038439
+npa_part-b,power_mw,87.3989
+npa_part-b,setup_slack_ns,0.038433
 npa_part-b,synth_cells,19770
 npa_part-b,timed_endpoints,22646
-npa_part-b,wire_length_um,174263
+npa_part-b,wire_length_um,174301
 npa_top,bench_cycles,15960
 npa_top,bench_lane_samples_per_cycle,1
 npa_top,cell_area_um2,7346.98
@@ -76,18 +76,20 @@ npa_top-a,setup_slack_ns,0.036862
 npa_top-a,synth_cells,33150
 npa_top-a,timed_endpoints,44112
 npa_top-a,wire_length_um,417147
-npa_top-b,bench_cycles,15960
+npa_top-b,bench_cycles,20066
 npa_top-b,bench_lane_samples_per_cycle,1
-npa_top-b,cell_area_um2,7548.17
+npa_top-b,bench_sustained_from_ns,13368.3
+npa_top-b,bench_sustained_to_ns,15374.7
+npa_top-b,cell_area_um2,7423.54
 npa_top-b,core_area_um2,82373.9
 npa_top-b,die_area_um2,82754.3
 npa_top-b,excepted_endpoints,42
 npa_top-b,exceptions,7
-npa_top-b,hold_slack_ns,0.008368
+npa_top-b,hold_slack_ns,0.008998
 npa_top-b,max_delays_ns,0.8474
 npa_top-b,period_ns,0.8474
-npa_top-b,power_mw,320.125
-npa_top-b,setup_slack_ns,0.010011
+npa_top-b,power_mw,398.296
+npa_top-b,setup_slack_ns,0.02092
 npa_top-b,synth_cells,33155
 npa_top-b,timed_endpoints,44112
-npa_top-b,wire_length_um,433066
+npa_top-b,wire_length_um,417386
