@@ -416,9 +416,10 @@ xor-b: $(PART_B)/6_final.gds $(TOP_B)/6_final.gds
 # check reads the partition's verdict. SIGNOFF_RELEASE=1 follows each
 # whole run with a release run of the same configuration in a folder of
 # its own, and SIGNOFF_FLAGS reaches the whole runs (--record, for one).
-# Every run and check goes ahead when one before it fails, and the target
-# fails at the end. The drop over both levels needs the partitions' whole
-# runs, so it comes last.
+# Every run and check goes ahead when one before it fails (make -k for the
+# own checks, so that a listed miss does not keep the later checks from
+# running), and the target fails at the end. The drop over both levels
+# needs the partitions' whole runs, so it comes last.
 SIGNOFF_CONFIGS := npa_part:a npa_top:a npa_part:b npa_top:b
 SIGNOFF_FLAGS   ?=
 SIGNOFF_RELEASE ?=
@@ -433,8 +434,8 @@ signoff: all revision-b synth-b-part synth-b-top
 	            --out $(BUILD)/signoff/$$level-$$variant.release || failed=1; \
 	    fi; \
 	done; \
-	$(MAKE) checks || failed=1; \
-	$(MAKE) checks-b || failed=1; \
+	$(MAKE) -k checks || failed=1; \
+	$(MAKE) -k checks-b || failed=1; \
 	$(MAKE) xor-b || failed=1; \
 	exit $$failed
 
