@@ -288,15 +288,16 @@ columns                    28, at x = 14.796 + 25k um (k = 0 to 27); VDD in even
 pads a rail                28
 =========================  ================================================================
 
-The share of each level and the drop last measured are given in the
-following table.
+The share of each level and the drop at each level's sustained power
+are given in the following table.
 
-============  ===========================  ======  =======  ============  ============  ===================
+============  ===========================  ======  =======  ============  ============  ========================
 Level         Fed at                       Share   Share    Measured VDD  Measured VSS  Run
-============  ===========================  ======  =======  ============  ============  ===================
-``npa_part``  via stacks under M8 straps   1.0%    6.3 mV   0.94%         0.90%         signoff-part-a-05
-``npa_top``   the bumps above              2.0%    12.6 mV  1.79%         1.57%         own check on top-17
-============  ===========================  ======  =======  ============  ============  ===================
+============  ===========================  ======  =======  ============  ============  ========================
+``npa_part``  via stacks under M8 straps   1.0%    6.3 mV   0.63%         0.58%         signoff-all-02
+``npa_top``   the bumps above              2.0%    12.6 mV  1.79%         1.57%         own check, signoff-all-02
+both          the bumps, at a partition    3.0%    18.9 mV  2.26%         2.14%         own check, signoff-all-02
+============  ===========================  ======  =======  ============  ============  ========================
 
 The sign-off command's own top figure joins each partition at a single
 point in its middle and is not used (section 11).
@@ -304,19 +305,22 @@ point in its middle and is not used (section 11).
 8. Power
 ========
 
-The power of the block at SS under the testbench's sustained workload
-is given in the following table, from the sign-off runs of revision A.
-The SRAMs rest on typical views and the figures of the specification,
+The power of the block at SS over the testbenches' sustained windows is
+given in the following table, from the sign-off runs of revision A. A
+partition's window is a long sector of its own bench, with every lane
+sampling in every cycle. The block's window holds both channels in
+sector while both solves run (the specification, section 11.7). The
+SRAMs rest on typical views and the figures of the specification,
 section 8.
 
 ================  =============  ====================================================
 Part              Power at SS    Source
 ================  =============  ====================================================
-one partition     67.9 mW        signoff-part-a-05, workload
-whole block       320.1 mW       signoff-top-a-03, four partitions at 67.9 mW each
+one partition     87.4 mW        signoff-all-02, npa_part-a, its sustained window
+whole block       398.3 mW       signoff-all-02, npa_top-a, four partitions at 87.4 mW
 ================  =============  ====================================================
 
-At 0.63 V the whole block draws about 510 mA on each rail, about 18 mA
+At 0.63 V the whole block draws about 632 mA on each rail, about 23 mA
 through each of the 28 pads of a rail.
 
 9. Views

@@ -84,17 +84,17 @@ reset through one more register stage at the partition (port
 The internal resets are listed in the following table, in core cycles
 after the port is released (latency of synchronizer plus retiming).
 
-================  ==================  =====================================================
-Internal reset    Source              Resets
-================  ==================  =====================================================
-core reset        core_rst_n          lanes, channel engines, register bus, core side of
-                                      the clock bridge, partitions (one cycle later)
-axi reset         axi_rst_n           AXI4-Lite front end, AXI side of the clock bridge
-axi reset (core)  axi_rst_n, retimed  core side of the clock bridge: cancels the access in
-                  into core_clk       flight in the register bus and engines
-core reset (axi)  core_rst_n, retimed AXI side of the clock bridge: completes a waiting
-                  into axi_clk        access with SLVERR and holds the ready outputs low
-================  ==================  =====================================================
+================  ====================  =====================================================
+Internal reset    Source                Resets
+================  ====================  =====================================================
+core reset        core_rst_n            lanes, channel engines, register bus, core side of
+                                        the clock bridge, partitions (one cycle later)
+axi reset         axi_rst_n             AXI4-Lite front end, AXI side of the clock bridge
+axi reset (core)  axi_rst_n, retimed    core side of the clock bridge: cancels the access in
+                  into core_clk         flight in the register bus and engines
+core reset (axi)  core_rst_n, retimed   AXI side of the clock bridge: completes a waiting
+                  into axi_clk          access with SLVERR and holds the ready outputs low
+================  ====================  =====================================================
 
 Each reset pulse must last at least three axi_clk cycles. The AXI
 ready outputs fall within three axi_clk cycles of either reset being
@@ -450,13 +450,13 @@ behavioural models stand behind each wrapper and match each LEF's pins.
 The macros' Liberty has one corner only, so timing through them is
 derated 10% and figures that rest on them are estimates.
 
-============  =================  =============  ===================================  ============  =========
-Wrapper       Macro              Size (um)      Ports                                Count         Power
-============  =================  =============  ===================================  ============  =========
-npa_sram_row  fakeregfile_64x64  8.36 x 28.0    1 read, 1 write, write mask tied     8 a partition 2.0 mW
-npa_sram_snap fakeram7_64x256    33.25 x 46.8   1 read/write                         1 a channel   4.5 mW
-npa_sram_coef fakeram7_128x64    16.72 x 21.6   1 read/write                         1 a channel   2.5 mW
-============  =================  =============  ===================================  ============  =========
+=============  =================  ============  ================================  =============  ======
+Wrapper        Macro              Size (um)     Ports                             Count          Power
+=============  =================  ============  ================================  =============  ======
+npa_sram_row   fakeregfile_64x64  8.36 x 28.0   1 read, 1 write, write mask tied  8 a partition  2.0 mW
+npa_sram_snap  fakeram7_64x256    33.25 x 46.8  1 read/write                      1 a channel    4.5 mW
+npa_sram_coef  fakeram7_128x64    16.72 x 21.6  1 read/write                      1 a channel    2.5 mW
+=============  =================  ============  ================================  =============  ======
 
 Every macro reads synchronously: the word at the address presented in
 one cycle is at the output after the next edge and holds until the
@@ -768,6 +768,15 @@ L0 with 66.6 ps. On the frozen partition (run part-28) the top bit of
 L0 has 74.7 ps (lane 0) and 72.3 ps (lane 1) routed and extracted, of
 which a trial change 1 uses 36 to 38 ps (section 10).
 
+The margin is kept by the flow, because routing moves it. On the
+partition of run part-29 the top bit of L0 had 51.4 ps and change 1
+used up to 64 ps of it. Placement and the tree and routed repairs of
+revision A therefore hold the paths into bit 31 of each lane's L0 90 ps
+short of the period, and the paths through the eight tap carry-ins of
+change 2 at the top 80 ps short. On run part-30 the top bit of L0 then
+has 151.3 ps (lane 0) and 137.6 ps (lane 1), and 107.8 ps and 87.0 ps
+remain into the valid registers after change 1 (run part-b-04).
+
 11.5 Sector gap
 ---------------
 
@@ -812,42 +821,62 @@ strap of that rail that lies wholly under it, which gives 28 pads a rail
 on the frozen strip. A partition is fed in its own sign-off only at the
 via stacks where the top's M8 straps cross its M5 straps, so that the
 drop along those straps is counted. In partition coordinates the M8
-straps cross at y = 4.682 + 5.4k um (VDD) and y = 1.982 + 5.4k um (VSS).
+straps cross at y = 4.682 + 5.4k um (VDD) and y = 1.982 + 5.4k um (VSS),
+on M5 straps every 1.488 um of each rail.
+
+The drop is static, so it is judged at each level's worst sustained
+current. A sector may run for any length (sections 4.1 and 7), and in a
+sector every lane takes a sample in every cycle, which is the most that
+the lanes can do. The lanes are the partitions' whole activity, and the
+read-back and taps write-out of a gap load far fewer cells. The
+partition's window is therefore a long sector of its own bench's
+workload, with every lane sampling in each of 2,331 cycles. At the top
+the solver is the only other large unit, and it may run beside a sector
+of its channel (section 4.2), so the top's window holds both channels in
+sector while both solves run, for 2,366 cycles. Each window lasts about
+2 us, long against any on-die decoupling, so the current in it is taken
+as DC. The windows' power is given in the following table.
+
+=========================================  ============  ================================
+Level and window                           Power at SS   Run
+=========================================  ============  ================================
+partition, its sustained window            87.4 mW       signoff-all-02, npa_part-a
+block, its sustained window                398.3 mW      signoff-all-02, npa_top-a
+partition, the top bench's whole workload  67.9 mW       signoff-part-a-05 (earlier)
+=========================================  ============  ================================
+
+The block's figure is the top's own cells and SRAMs over the top's
+window (48.7 mW) with each partition at the 87.4 mW of its own window,
+the most that a partition's lanes can draw. The earlier figure is the
+average over the top bench's whole workload, in which the lanes are
+gated or idle for most of the time, and is no longer used.
 
 The first split gave 0.75% to a partition and 2.25% to the top. It was
-revisited once, after the first power runs of both levels on the frozen
-outline, whose figures are given in the following table.
+revisited once, after the first power runs of both levels, to 1.0% in a
+partition and 2.0% at the top (runs signoff-part-03 and top-14). At the
+sustained window the partition read 1.16% VDD with M5 straps every
+2.976 um. The worst points were the supply pins of the SRAMs, which
+draw through the M4 bars of their pins from the straps on either side
+of their middle. The straps now stand every 1.488 um, so every SRAM has
+a strap pair within 0.75 um of its middle and the feed points double to
+1,134 VDD and 1,188 VSS (run part-07-sustained-drop). The figures are
+given in the following table.
 
 =========================================  ===========  ===========  ==========================
-Drop at SS                                 VDD          VSS          Run
+Drop at SS, sustained power                VDD          VSS          Run
 =========================================  ===========  ===========  ==========================
-partition, at its via-stack feeds          0.94%        0.90%        signoff-part-03
-top, at the partitions' supply terminals   1.52%        1.39%        own check on top-14
-top, worst (a coefficient SRAM, a cell)    1.74%        1.46%        own check on top-14
-sum at a partition                         2.46%        2.29%
-=========================================  ===========  ===========  ==========================
-
-The split is therefore 1.0% inside a partition and 2.0% at the top.
-With the split in the limits, the sign-off command's own checks give
-the figures in the following table. The top's run counts each
-partition with its own run's power.
-
-=========================================  ===========  ===========  ==========================
-Drop at SS, sign-off                       VDD          VSS          Run
-=========================================  ===========  ===========  ==========================
-partition, worst (lane 1 taps SRAM, VDD)   0.94%        0.90%        signoff-part-a-05
-top, worst                                 1.42%        1.42%        signoff-top-a-03
-sum, both worst figures                    2.36%        2.32%        limit 3%
+partition, straps every 2.976 um           1.16%        1.10%        part-07-sustained-drop
+partition, straps every 1.488 um           0.63%        0.58%        signoff-all-02
+top, worst (a cell by u_eng0's coef SRAM)  1.79%        1.57%        own check, signoff-all-02
+top, at the partitions' via stacks         1.63%        1.56%        own check, signoff-all-02
+sum at a partition's stacks                2.26%        2.14%        limit 3%
 =========================================  ===========  ===========  ==========================
 
-The partition's worst point is the VDD pin of lane 1's taps SRAM near
-the east edge (x = 78.3 um, y = 101.5 um), 0.06% of supply inside the
-limit. It is fed from the four via stacks around it, at x = 76.956 and
-79.932 um and y = 96.482 and 101.882 um. Every crossing of the top's M8
-straps with the partition's M5 straps is already a feed point (567 a
-rail), so no further one is free under the top's grid as built. A
-further feed would need another M8 strap pair at the top, which the
-margin does not call for.
+The sign-off command's own top figure joins each partition at a single
+point in its middle and is not used. The own check ir_npa_top loads each
+partition with the power of its own sign-off run and joins it at every
+via stack, and check-ir-sum adds the partition's own worst drop to the
+top's drop at its stacks.
 
 11.8 Clock trees
 ----------------
@@ -894,6 +923,11 @@ latency not shared runs from ``u_eng1.u_coef.coef_data[0]`` into a
 lane-0 accumulator register of ``u_part1``, and the largest skew from
 ``u_eng1.u_coef.part_tw_data[17]`` into ``u_part2``'s taps input
 register. The same tree with the routing of run top-16 gave 49.9 ps of
-skew, so the margin on skew is small. The tree builder keeps back 43 to
-46 ps for legalization and routing, which takes up any bound below about
-53 ps.
+skew, and 45.4 ps on a second global placement (seed 2), so the margin
+on skew is small. The tree builder keeps back 43 to 46 ps for
+legalization and routing, which takes up any bound below about 55 ps,
+and skew on purpose changes nothing, so its own spread sets the figure.
+On the final layout (run top-20) the skew between talking flops is 43.0
+ps, between ``u_eng1.u_merge``'s registers on the two halves of the
+root, and the latency not shared 381.1 ps. The skew is a listed miss
+(run top-06-skew-branch).
