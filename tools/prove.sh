@@ -73,9 +73,25 @@ PY
     echo "log_file: 'eqcheck.log'"
 } > job.yaml
 
-status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
-grep -o 'Verdict: .*' run.log | cut -c1-160 || true
+# The search for a relation between free registers does not repeat: on
+# revision B's partition netlist, 1 run of 6 at 8 threads ended with no
+# answer (exit 2, "no relation between the registers was found") and the
+# other 5 proved it, on the same inputs; under load 4 of 6 ended so. A
+# run with no answer is never taken as a pass: the job runs again, up to
+# PROVE_ATTEMPTS times, and only a verdict (exit 0 or 1) ends it. Each
+# attempt's log is kept as run_N.log.
+attempts=${PROVE_ATTEMPTS:-3}
+attempt=0
+while :; do
+    attempt=$((attempt + 1))
+    status=0
+    eqcheck --config job.yaml > run.log 2>&1 || status=$?
+    cp run.log "run_$attempt.log"
+    grep -o 'Verdict: .*' run.log | cut -c1-160 || true
+    [ $status -eq 2 ] && [ $attempt -lt "$attempts" ] || break
+    echo "prove: no answer in attempt $attempt of $attempts, running the job again"
+done
+[ $status -ne 2 ] || echo "prove: no answer in $attempt attempts"
 if [ "${PROVE_EXPECT:-equal}" = unequal ]; then
     [ $status -eq 1 ] || { echo "prove: no counterexample (eqcheck exit $status)"; tail -n 5 run.log; exit 1; }
     echo "prove: unequal, as expected"
