@@ -61,3 +61,7 @@ runs with no answer in a row come about once in 200 CI runs.
 
 ``make equiv-b`` in the failing build, with the fix: both levels proved
 and revision A refused at both, each at the first run (3 min 32 s).
+
+A CI rehearsal from a clean clone of commit 121e74d with an empty HOME
+ended ``ci: 50 passed, 0 failed`` in 72 min; every proof there gave its
+verdict at the first run.
