@@ -440,12 +440,15 @@ signoff: all revision-b synth-b-part synth-b-top
 	exit $$failed
 
 # Pictures of each level's worst rail, committed with the sign-off figures:
-# the partition's from its whole run, the top's from its own drop check
+# the partition's from its whole run, the top's from its own drop check and,
+# beside it, from the command's drop check of the same layout
 drop-maps:
 	python3 scripts/drop_map.py $(BUILD)/signoff/npa_part-a/ir/VDD.voltage.csv --net VDD --supply 0.63 \
 	    --width 200 --zoom 3 --out doc/images/npa_part_drop_vdd.png
 	python3 scripts/drop_map.py $(BUILD)/checks/top_ir/ir_VDD.voltage.csv --net VDD --supply 0.63 \
 	    --width 1400 --out doc/images/npa_top_drop_vdd.png
+	python3 scripts/drop_map.py $(BUILD)/signoff/npa_top-a/ir/VDD.voltage.csv --net VDD --supply 0.63 \
+	    --width 1400 --out doc/images/npa_top_drop_vdd_command.png
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -5,7 +5,7 @@
 """Usage: check_top_ir.py NAME FIGURES --limit-pct P [--database DB]
        check_top_ir.py NAME FIGURES --sum-limit-pct S --block-report REPORT
 
-FIGURES is the file that top_ir.tcl wrote from the database DB. The worst
+FIGURES is the file that top_ir.tcl wrote from the layout DB (the DEF). The worst
 drop on VDD and on VSS must be at most P% of the supply. With a block
 report (the partition's sign-off report), the top's drop at each
 partition's stacks plus the partition's own worst drop must be at most S%
@@ -129,10 +129,11 @@ def main():
         return 1
 
     if power:
-        print("%s: %.1f mW: partitions %.1f, SRAMs %.1f, cells %.1f at input activity %s a cycle, no workload" %
+        source = "at input activity %g a cycle, no workload" % power["activity"] if "activity" in power \
+            else "from the sign-off command's power run"
+        print("%s: %.1f mW: partitions %.1f, SRAMs %.1f, cells %.1f %s" %
               (args.name, power.get("total_mw", 0), power.get("partitions_mw", 0),
-               power.get("srams_mw", 0), power.get("cells_mw", 0), "%g" % power["activity"]
-               if "activity" in power else "?"))
+               power.get("srams_mw", 0), power.get("cells_mw", 0), source))
     missing = [net for net in NETS if net not in nets]
     if missing:
         result(args.name, "no figures for %s" % ", ".join(missing), limit, False)

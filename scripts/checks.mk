@@ -159,25 +159,43 @@ check-pairs:
 # Static drop of the top's grid
 # --------------------------------------------------------------------------
 
-# The sign-off command's top drop check joins each partition's supply at
-# one node in its middle, so the partitions' whole current crosses a
-# single point (signoff-top-a-03). This session feeds the top's grid at
-# the bump points and joins each partition at every via stack on its
-# straps, loaded with the power of its own sign-off run. The limit is the
-# top's share of 3% a rail (specification, section 11.7).
+# The top's drop at the bump points, in the sign-off command's own solver
+# (OpenROAD's, run by openroad on the routed DEF) with the command's
+# layout, resistances, feed squares and load: each instance's power from
+# the command's power run of the same layout (TOP_IR_POWER), the SRAMs
+# with the limits' macro_mw and each partition at its own run's power.
+# It differs from the command's drop check only where that solver joins a
+# partition's supply at one row across its middle (runs/top-07-drop-cause):
+# here the partition's supply pins are cut at the top's via stacks in a
+# run-time copy of its abstract. The limit is the top's share of 3% a rail
+# (specification, section 11.7). TOP_IR_CUT=0 gives the command's reading.
 TOP_IR         := $(CHECKS)/top_ir
 TOP_IR_LIMIT   := --limit-pct 2.0
 TOP_IR_VARIANT ?= a
+TOP_IR_POWER   ?= $(BUILD)/signoff/npa_top-$(TOP_IR_VARIANT)/power/instances.tsv
+TOP_IR_CUT     ?= 1
+TOP_IR_THREADS ?= 8
 
 check-top-ir:
 	@mkdir -p $(TOP_IR)
-	@rm -f $(TOP_IR)/ir.txt
-	@if [ -f $(CHECK_TOP)/$(CHECK_STAGE).odb ]; then \
-	    ( $(call stage_env,npa_top) FLOW_PART_VIEWS=$(CHECK_PART)/abstract TOP_IR_VARIANT=$(TOP_IR_VARIANT) FLOW_INPUT=$(CHECK_TOP)/$(CHECK_STAGE).odb \
-	      FLOW_OUTPUT=$(TOP_IR)/ir $(call layout,scripts/top_ir.tcl,$(TOP_IR)/ir.log) ) || true; \
+	@rm -f $(TOP_IR)/ir.txt $(TOP_IR)/npa_part_cut.lef
+	@if [ ! -f $(TOP_IR_POWER) ]; then \
+	    echo "check-top-ir: no power run of the layout: $(TOP_IR_POWER) is missing"; \
+	elif [ -f $(CHECK_TOP)/$(CHECK_STAGE).def ]; then \
+	    if [ "$(TOP_IR_CUT)" = 1 ]; then \
+	        python3 scripts/cut_block_pins.py $(CHECK_PART)/abstract/npa_part.lef $(CHECK_TOP)/$(CHECK_STAGE).def \
+	            npa_part $(TOP_IR)/npa_part_cut.lef; \
+	    else \
+	        cp $(CHECK_PART)/abstract/npa_part.lef $(TOP_IR)/npa_part_cut.lef; \
+	    fi && \
+	    FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_PART_VIEWS=$(CHECK_PART)/abstract \
+	    TOP_IR_VARIANT=$(TOP_IR_VARIANT) TOP_IR_DEF=$(CHECK_TOP)/$(CHECK_STAGE).def \
+	    TOP_IR_BLOCK_LEF=$(TOP_IR)/npa_part_cut.lef TOP_IR_POWER=$(TOP_IR_POWER) FLOW_OUTPUT=$(TOP_IR)/ir \
+	    openroad -exit -no_init -no_splash -threads $(TOP_IR_THREADS) -log $(TOP_IR)/ir.log scripts/top_ir.tcl \
+	        > /dev/null || { [ ! -f $(TOP_IR)/ir.log ] || tail -n 20 $(TOP_IR)/ir.log; }; \
 	fi
 	@python3 scripts/check_top_ir.py ir_npa_top $(TOP_IR)/ir.txt $(TOP_IR_LIMIT) \
-	    --database $(CHECK_TOP)/$(CHECK_STAGE).odb
+	    --database $(CHECK_TOP)/$(CHECK_STAGE).def
 
 # Over both levels, the top's drop at a partition's stacks and the
 # partition's own worst drop, from its whole sign-off run, add up to at
@@ -218,3 +236,8 @@ checks-selftest: $(CHECKS)/cells.v
 	    $(TOP_IR_LIMIT))
 	@$(call expect_fail,ir_sum_npa_top,python3 scripts/check_top_ir.py ir_sum_npa_top tests/cases/top_ir_sum_high.txt \
 	    $(TOP_IR_SUM_LIMIT) --block-report tests/cases/part_ir_report.json)
+	@$(call expect_fail,ir_npa_top,$(MAKE) --no-print-directory check-top-ir CHECKS=$(SELFTEST) \
+	    TOP_IR_POWER=$(SELFTEST)/no_power_run.tsv)
+	@mkdir -p $(SELFTEST)/no_block && cp tests/cases/util_sparse.def $(SELFTEST)/no_block/$(CHECK_STAGE).def
+	@$(call expect_fail,ir_npa_top,$(MAKE) --no-print-directory check-top-ir CHECKS=$(SELFTEST)/no_block \
+	    CHECK_TOP=$(SELFTEST)/no_block TOP_IR_POWER=tests/cases/util_sparse.def)

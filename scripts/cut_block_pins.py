@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+"""Cut a hardened block's supply pins at the top grid's via stacks.
+
+Writes a run-time copy of the block's abstract (LEF) in which each supply
+pin rectangle is replaced by the pieces of it that lie under the top's
+straps of the same net on the stack layer (M8), so that a drop solver
+that joins a block terminal at one node of each pin shape joins it at
+every stack. Used only by the top's own drop check (scripts/top_ir.tcl);
+the layout and the abstract given to sign-off are left as they are.
+
+usage: cut_block_pins.py BLOCK.lef TOP.def MASTER OUT.lef [--layer M8]
+"""
+import argparse
+import re
+import sys
+
+
+def def_stripes(path, layer):
+    """Horizontal special wires on LAYER of each supply net: {net: [(x1, x2, yc, w)]} in DEF units."""
+    stripes = {}
+    net = None
+    units = None
+    inside = False
+    with open(path) as f:
+        for line in f:
+            if units is None:
+                m = re.match(r'\s*UNITS DISTANCE MICRONS (\d+)', line)
+                if m:
+                    units = int(m.group(1))
+            if line.startswith('SPECIALNETS'):
+                inside = True
+                continue
+            if line.startswith('END SPECIALNETS'):
+                break
+            if not inside:
+                continue
+            m = re.match(r'\s*- (\S+)', line)
+            if m:
+                net = m.group(1)
+            m = re.search(r'(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)', line)
+            if m and m.group(1) == layer:
+                w = int(m.group(2))
+                x1, y1 = int(m.group(3)), int(m.group(4))
+                x2 = x1 if m.group(5) == '*' else int(m.group(5))
+                y2 = y1 if m.group(6) == '*' else int(m.group(6))
+                if y1 == y2 and x1 != x2:
+                    stripes.setdefault(net, []).append((min(x1, x2), max(x1, x2), y1, w))
+    if units is None:
+        sys.exit('cut_block_pins: no UNITS in ' + path)
+    return stripes, units
+
+
+def def_instances(path, master):
+    """(x, y, orientation) of each instance of MASTER, in DEF units."""
+    found = []
+    with open(path) as f:
+        for line in f:
+            m = re.match(r'\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)', line)
+            if m and m.group(2) == master:
+                found.append((m.group(1), int(m.group(3)), int(m.group(4)), m.group(5)))
+    return found
+
+
+def main():
+    ap = argparse.ArgumentParser()
+    ap.add_argument('lef')
+    ap.add_argument('def_file')
+    ap.add_argument('master')
+    ap.add_argument('out')
+    ap.add_argument('--layer', default='M8')
+    args = ap.parse_args()
+
+    text = open(args.lef).read()
+    m = re.search(r'MACRO %s\b.*?\n\s*SIZE ([0-9.]+) BY ([0-9.]+)' % re.escape(args.master), text, re.S)
+    if not m:
+        sys.exit('cut_block_pins: no MACRO %s with a SIZE in %s' % (args.master, args.lef))
+    height = float(m.group(2))
+
+    stripes, units = def_stripes(args.def_file, args.layer)
+    insts = def_instances(args.def_file, args.master)
+    if not insts:
+        sys.exit('cut_block_pins: no instance of %s in %s' % (args.master, args.def_file))
+    ys = {(y, orient in ('N', 'FN')) for _, _, y, orient in insts}
+    if len(ys) != 1 or not list(ys)[0][1]:
+        sys.exit('cut_block_pins: the instances of %s differ in y or are flipped in y: %s' % (args.master, sorted(ys)))
+    origin_y = list(ys)[0][0] / units
+
+    counts = {}
+
+    def cut_pin(match):
+        pin, body = match.group(1), match.group(2)
+        use = re.search(r'USE (POWER|GROUND)', body)
+        if not use:
+            return match.group(0)
+        if pin not in stripes:
+            sys.exit('cut_block_pins: the top has no %s strap of net %s' % (args.layer, pin))
+        rows = sorted((yc / units - origin_y, w / units) for x1, x2, yc, w in stripes[pin])
+
+        def cut_rect(r):
+            x1, y1, x2, y2 = map(float, r.group(1, 2, 3, 4))
+            pieces = []
+            for yc, w in rows:
+                lo, hi = max(y1, yc - w / 2), min(y2, yc + w / 2)
+                if hi > lo:
+                    pieces.append('RECT  %.3f %.3f %.3f %.3f ;' % (x1, lo, x2, hi))
+            counts[pin] = counts.get(pin, 0) + len(pieces)
+            if not pieces:
+                sys.exit('cut_block_pins: pin %s rectangle %s crosses no %s strap' % (pin, r.group(0), args.layer))
+            return '\n        '.join(pieces)
+
+        body = re.sub(r'RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;', cut_rect, body)
+        return 'PIN %s%sEND %s' % (pin, body, pin)
+
+    macro = re.search(r'(MACRO %s\b.*?END %s\b)' % (re.escape(args.master), re.escape(args.master)), text, re.S)
+    cut = re.sub(r'PIN (\S+)(.*?)END \1\b', cut_pin, macro.group(1), flags=re.S)
+    for net in ('VDD', 'VSS'):
+        if not counts.get(net):
+            sys.exit('cut_block_pins: no %s pin was cut' % net)
+    with open(args.out, 'w') as f:
+        f.write('# Generated by scripts/cut_block_pins.py from %s and %s; do not edit.\n' % (args.lef, args.def_file))
+        f.write(text[:macro.start()] + cut + text[macro.end():])
+    print('cut_block_pins: %s %s' % (args.master, ' '.join('%s %d pieces' % kv for kv in sorted(counts.items()))))
+
+
+if __name__ == '__main__':
+    main()
