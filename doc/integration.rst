@@ -295,12 +295,13 @@ are given in the following table.
 Level         Fed at                       Share   Share    Measured VDD  Measured VSS  Run
 ============  ===========================  ======  =======  ============  ============  ========================
 ``npa_part``  via stacks under M8 straps   1.0%    6.3 mV   0.63%         0.58%         signoff-all-02
-``npa_top``   the bumps above              2.0%    12.6 mV  1.79%         1.57%         own check, signoff-all-02
-both          the bumps, at a partition    3.0%    18.9 mV  2.26%         2.14%         own check, signoff-all-02
+``npa_top``   the bumps above              2.0%    12.6 mV  1.45%         1.38%         own check, top-07-drop-cause
+both          the bumps, at a partition    3.0%    18.9 mV  1.64%         1.30%         own check, top-07-drop-cause
 ============  ===========================  ======  =======  ============  ============  ========================
 
-The sign-off command's own top figure joins each partition at a single
-point in its middle and is not used (section 11).
+The sign-off command's own top figure draws each partition's whole
+current from one row across the middle of its pin straps and is not
+used (section 11).
 
 8. Power
 ========
@@ -416,15 +417,29 @@ listed in the following table, each with its figure.
 ===========================  ====================================================================
 Item                         State
 ===========================  ====================================================================
-``npa_top-a:ir``,            'tool:' rows. The command's top drop check joins each partition's
-``npa_top-b:ir``             supply at one node in its middle and reads 5.83% there; every other
-                             terminal stays within 1.55%. The own check, with each partition
-                             joined at its via stacks, gives 1.79% VDD and 1.57% VSS against
-                             the top's 2.0%.
-partition mutants at         a release counts only the partition's main bench, the top bench
-a release                    (25 of 30 partition mutants), and not its own bench, which
-                             catches 27 of 30; the two it alone catches (gradient G0 and row 96)
-                             never reach the top's ports
-skew margin                  40.6 ps against 42.4 ps between talking flops at the top; the same
-                             tree settings gave 49.9 ps on an earlier placement (run top-16)
+``npa_top-a:ir``,            'tool:' rows. The command's drop solver joins each partition's
+``npa_top-b:ir``             supply terminal to one node of each of its 54 pin straps, all in
+                             the row through the middle of the partition, so half of its
+                             138.7 mA crosses one row of stacks and the command reads 5.07%
+                             VDD and 5.54% VSS (signoff-top-a-04, record top-07-drop-cause).
+                             The own check reads the same layout, resistances, feeds and power
+                             run in the same solver with the partition's pins cut at its
+                             stacks: 1.45% VDD and 1.38% VSS against the top's 2.0%, and
+                             1.64% and 1.30% over both levels against 3% (top-07-drop-cause).
+                             With the pins uncut it reads 5.33% and 5.54%.
+partition mutants at         closed in release 1.1: the partition's own bench is its main
+a release                    bench and catches 27 of 30 mutants (90%), 19 of 20 control ones
+                             (95%), against the release bar of 85% (signoff-all-02)
+skew between talking flops   43.0 ps against 42.4 ps at the top (listed miss
+                             ``pairs_npa_top``); 45.4 ps on a second placement and 49.9 ps on
+                             top-16 (top-06-skew-branch, signoff-all-02)
+drop stand-in on VDD         with the pins uncut the own check reads up to 3.0 mV more than the
+                             command over the partitions' middle (33.6 against 31.9 mV at
+                             u_part1) and within 0.12 mV of it on VSS; the cause is not found,
+                             and the difference is on the strict side (top-07-drop-cause)
+equivalence of revision B    the proof of revision B's partition netlist ends with no answer
+                             in about one run of six on the same inputs; the job runs again,
+                             up to three times (ci-02-equivalence-no-answer)
+DRC windows                  the command's DRC samples windows of the layout: 36 of 108 in the
+                             partition and 171 of 852 in the top (signoff-all-02)
 ===========================  ====================================================================

@@ -867,16 +867,21 @@ Drop at SS, sustained power                VDD          VSS          Run
 =========================================  ===========  ===========  ==========================
 partition, straps every 2.976 um           1.16%        1.10%        part-07-sustained-drop
 partition, straps every 1.488 um           0.63%        0.58%        signoff-all-02
-top, worst (a cell by u_eng0's coef SRAM)  1.79%        1.57%        own check, signoff-all-02
-top, at the partitions' via stacks         1.63%        1.56%        own check, signoff-all-02
-sum at a partition's stacks                2.26%        2.14%        limit 3%
+top, worst (u_eng0's coef SRAM)            1.45%        1.38%        own check, top-07-drop-cause
+top, at the partitions' via stacks         1.01%        0.72%        own check, top-07-drop-cause
+sum at a partition's stacks                1.64%        1.30%        own check, top-07-drop-cause
 =========================================  ===========  ===========  ==========================
 
-The sign-off command's own top figure joins each partition at a single
-point in its middle and is not used. The own check ir_npa_top loads each
-partition with the power of its own sign-off run and joins it at every
-via stack, and check-ir-sum adds the partition's own worst drop to the
-top's drop at its stacks.
+The top's figures come from the own check ir_npa_top, which reads the
+routed DEF, the kit's resistances, the bump points and the sign-off
+command's power run in the command's own solver, and joins each
+partition at its via stacks; check-ir-sum adds the partition's own
+worst drop to the top's drop at its stacks. The command's own top
+figure (5.07% VDD, 5.54% VSS) is not used: its solver draws each
+partition's whole current from one row across the middle of its pin
+straps (record top-07-drop-cause). Release 1.1 read 1.79% and 1.57% at
+the top in the router's solver, with the top's cells at a default
+activity (signoff-all-02).
 
 11.8 Clock trees
 ----------------
