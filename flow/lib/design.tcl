@@ -110,3 +110,47 @@ proc flow_um {dbu} {
 proc flow_dbu {um} {
     expr {round($um * [[flow_block] getDbUnitsPerMicron])}
 }
+
+# --------------------------------------------------------------------------
+# Derivatives on a released floorplan
+# --------------------------------------------------------------------------
+
+# A derivative (the 1.25 GHz grade) keeps the released outline and pins.
+# FLOW_RELEASED names the Tcl file that scripts/released_floorplan.py wrote
+# from the released routed DEF; without it this returns 0 and the level
+# sizes its own floorplan.
+proc flow_released {} {
+    if {![info exists ::env(FLOW_RELEASED)] || $::env(FLOW_RELEASED) eq ""} {
+        return 0
+    }
+    uplevel #0 [list source $::env(FLOW_RELEASED)]
+    return 1
+}
+
+# Moves every signal pin to its released rectangle. A pin of the block
+# that the release does not hold, or the reverse, stops the stage.
+proc flow_place_released_pins {} {
+    set block [flow_block]
+    set tech  [ord::get_db_tech]
+    set placed 0
+    foreach pin $::released_pins {
+        lassign $pin name layer x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || $bterm eq ""} {
+            error "floorplan: released pin $name is not a port of [$block getName]"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "floorplan: port [$bterm getName] has no released pin"
+        }
+    }
+    puts "floorplan: $placed pins at their released places"
+}

@@ -46,6 +46,12 @@ set column     [expr {$part_south_channel + 3 * $ram_height + $part_halo_y + $pa
 set height     [expr {max(sqrt($part_height_factor * $core_area), $column)}]
 set height     [expr {ceil($height / $part_y_grid) * $part_y_grid}]
 set width      [expr {ceil($core_area / $height / $part_x_grid) * $part_x_grid}]
+# A derivative takes the released outline instead.
+if {[flow_released]} {
+    lassign $released_die die_lx die_ly die_ux die_uy
+    set width  [expr {[flow_um [expr {$die_ux - $die_lx}]] - 2 * $part_core_margin_x}]
+    set height [expr {[flow_um [expr {$die_uy - $die_ly}]] - 2 * $part_core_margin_y}]
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
     $cell_area $macro_area $width $height]
 
@@ -188,6 +194,9 @@ set_io_pin_constraint -region left:[expr {0.05 * $west_uy}]-[expr {0.46 * $west_
     -pin_names [port_names {rb_req rb_addr[*] rb_ack rb_data[*]}]
 place_pins -hor_layers $part_pin_hor_layer -ver_layers $part_pin_ver_layer \
     -exclude right:* -exclude bottom:*
+if {[info exists released_pins]} {
+    flow_place_released_pins
+}
 
 # --------------------------------------------------------------------------
 # Power grid

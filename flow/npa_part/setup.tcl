@@ -86,8 +86,10 @@ set route_clock        M4-M5
 # costs the path about 65 ps (run part-b-02). Placement and both repairs
 # hold the path into the sum register's bit 31 that much and more short
 # of the period, so that revision A keeps the margin (specification,
-# section 11.4). Each stage's report is taken without it.
-set part_change1_margin 90.0
+# section 11.4). Each stage's report is taken without it. A derivative on
+# the released floorplan (the 1.25 GHz grade) has change 1 in its logic
+# and keeps no margin for it.
+set part_change1_margin [expr {[info exists ::env(FLOW_RELEASED)] ? 0.0 : 90.0}]
 
 proc part_change1_pins {} {
     set pins {}
@@ -103,11 +105,17 @@ proc part_change1_pins {} {
 }
 
 proc part_hold_change1_margin {} {
+    if {$::part_change1_margin == 0} {
+        return
+    }
     set period [get_property [get_clocks core_clk] period]
     set_max_delay [expr {$period - $::part_change1_margin}] -to [part_change1_pins]
     puts [format "setup: paths into bit 31 of L0 held to %.1f ps" [expr {$period - $::part_change1_margin}]]
 }
 
 proc part_release_change1_margin {} {
+    if {$::part_change1_margin == 0} {
+        return
+    }
     unset_path_exceptions -to [part_change1_pins]
 }

@@ -117,6 +117,14 @@ set macro_ly [expr {ceil($core_ly / $top_y_grid) * $top_y_grid}]
 # u_part0 and u_part1 serve ch0 and keep their engine-side (west) edge
 # toward the west end. The ch1 pair is mirrored so that its engine-side
 # edge faces the east end.
+# A derivative keeps the released strip and the partitions' places.
+if {[flow_released]} {
+    lassign $released_die die_lx die_ly die_ux die_uy
+    if {[flow_dbu $die_width] != $die_ux - $die_lx || [flow_dbu $die_height] != $die_uy - $die_ly} {
+        error [format "floorplan: strip %.3f x %.3f um is not the released one" $die_width $die_height]
+    }
+    set west_width [flow_um [lindex [lsearch -index 0 -inline $released_insts u_part0] 1]]
+}
 set x $west_width
 foreach inst $partitions orientation {R0 R0 MY MY} {
     place_macro -macro_name [$inst getName] -location [list $x $macro_ly] -orientation $orientation
@@ -125,6 +133,15 @@ foreach inst $partitions orientation {R0 R0 MY MY} {
     set x [expr {$x + $pitch}]
 }
 
+if {[info exists released_insts]} {
+    foreach inst $partitions {
+        set released [lsearch -index 0 -inline $released_insts [$inst getName]]
+        lassign [$inst getLocation] x y
+        if {$released eq "" || $x != [lindex $released 1] || $y != [lindex $released 2]} {
+            error "floorplan: [$inst getName] at ($x, $y), not at its released place"
+        }
+    }
+}
 foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
     set gap [flow_um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
     if {$gap < 0 || $gap > $top_channel_max} {
@@ -264,6 +281,9 @@ set_io_pin_constraint -region top:[lindex $part3 2]-$die_width -pin_names [port_
 set_io_pin_constraint -region bottom:[lindex $part3 2]-$die_width -pin_names [port_names ch1_tap_*]
 
 place_pins -hor_layers $top_pin_hor_layer -ver_layers $top_pin_ver_layer
+if {[info exists released_pins]} {
+    flow_place_released_pins
+}
 
 # --------------------------------------------------------------------------
 # Keep-outs
@@ -284,20 +304,22 @@ set_routing_layers -signal $route_signal -clock $route_clock
 # Change 2 of revision B moves each tap's carry-in from the sign to the
 # sign XOR the guard bit. Repair would rebuild the logic behind it from
 # the sign, which equals it in revision A, so that logic stays as
-# synthesis built it.
-set carry_cells {}
-foreach net [get_nets {u_eng*.u_solver.u_tap*.carry_in}] {
-    foreach cell [get_fanout -from $net -only_cells -flat] {
-        if {[get_full_name $cell] ne "" && ![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
-            lappend carry_cells $cell
+# synthesis built it. A derivative has change 2 in its logic.
+if {$top_change2_margin > 0} {
+    set carry_cells {}
+    foreach net [get_nets {u_eng*.u_solver.u_tap*.carry_in}] {
+        foreach cell [get_fanout -from $net -only_cells -flat] {
+            if {[get_full_name $cell] ne "" && ![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+                lappend carry_cells $cell
+            }
         }
     }
+    if {[llength $carry_cells] == 0} {
+        error "floorplan: no logic behind the tap carry-ins"
+    }
+    set_dont_touch $carry_cells
+    puts "floorplan: [llength $carry_cells] cells behind the tap carry-ins kept as built"
 }
-if {[llength $carry_cells] == 0} {
-    error "floorplan: no logic behind the tap carry-ins"
-}
-set_dont_touch $carry_cells
-puts "floorplan: [llength $carry_cells] cells behind the tap carry-ins kept as built"
 
 flow_report 2_floorplan
 flow_save

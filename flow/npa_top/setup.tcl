@@ -66,8 +66,9 @@ set route_clock              M4-M7
 # to 71 ps (run top-b-02). Placement and both repairs hold the paths
 # through the eight carry-in nets that much and more short of the period,
 # so that revision A keeps the margin. Each stage's report is taken
-# without it.
-set top_change2_margin 80.0
+# without it. A derivative on the released floorplan (the 1.25 GHz grade)
+# has change 2 in its logic and keeps no margin for it.
+set top_change2_margin [expr {[info exists ::env(FLOW_RELEASED)] ? 0.0 : 80.0}]
 
 proc top_change2_nets {} {
     set nets [get_nets {u_eng*.u_solver.u_tap*.carry_in}]
@@ -78,11 +79,17 @@ proc top_change2_nets {} {
 }
 
 proc top_hold_change2_margin {} {
+    if {$::top_change2_margin == 0} {
+        return
+    }
     set period [get_property [get_clocks core_clk] period]
     set_max_delay [expr {$period - $::top_change2_margin}] -through [top_change2_nets]
     puts [format "setup: paths through the tap carry-ins held to %.1f ps" [expr {$period - $::top_change2_margin}]]
 }
 
 proc top_release_change2_margin {} {
+    if {$::top_change2_margin == 0} {
+        return
+    }
     unset_path_exceptions -through [top_change2_nets]
 }
