@@ -3,14 +3,16 @@
 # check_top_ir.py: static drop of the top grid against its share
 # ==========================================================================
 """Usage: check_top_ir.py NAME FIGURES --limit-pct P [--database DB]
-       check_top_ir.py NAME FIGURES --sum-limit-pct S --block-report REPORT
+       check_top_ir.py NAME FIGURES --sum-limit-pct S --block-report REPORT [--spread FIGURES2]
 
 FIGURES is the file that top_ir.tcl wrote from the layout DB (the DEF). The worst
 drop on VDD and on VSS must be at most P% of the supply. With a block
 report (the partition's sign-off report), the top's drop at each
 partition's stacks plus the partition's own worst drop must be at most S%
-on each net. A missing file, a net without figures or a line that does
-not parse fails. Prints the power that loaded the grid, then one result
+on each net. With --spread, the figures of a second model of the same
+grid (the router's solver with the pins uncut), the top's drop at each
+partition is the larger of the two. A missing file, a net without
+figures or a line that does not parse fails. Prints the power that loaded the grid, then one result
 line, and exits 1 on a miss.
 """
 import argparse
@@ -82,6 +84,21 @@ def block_drops(path):
 
 def check_sum(args, blocks):
     limit = "top at stacks + own <= %.2f%%" % args.sum_limit_pct
+    models = {}
+    if args.spread:
+        try:
+            _, spread, _ = read_figures(args.spread)
+        except OSError:
+            return result(args.name, "no figures: %s is missing" % args.spread, limit, False)
+        except ValueError as error:
+            return result(args.name, "unreadable %s: %s" % (os.path.basename(args.spread), error), limit, False)
+        for net in NETS:
+            if set(spread.get(net, {})) != set(blocks.get(net, {})):
+                return result(args.name, "the two models hold other partitions on %s" % net, limit, False)
+            for instance, drop in spread[net].items():
+                if drop > blocks[net][instance]:
+                    blocks[net][instance] = drop
+                    models[(net, instance)] = "spread"
     try:
         block_name, own = block_drops(args.block_report)
     except OSError:
@@ -96,6 +113,9 @@ def check_sum(args, blocks):
         instance = max(blocks[net], key=blocks[net].get)
         sums[net] = (blocks[net][instance] + own[net], instance, blocks[net][instance], own[net])
     figure = ", ".join("%s %.2f%% (%s %.2f+%.2f)" % (net, *sums[net]) for net in NETS)
+    if args.spread:
+        print("%s: top's drop at each partition, the larger of the cut-pin and the spread model: %s" %
+              (args.name, ", ".join("%s %s" % (net, models.get((net, sums[net][1]), "cut")) for net in NETS)))
     print("%s: own drop of %s from its sign-off report" % (args.name, block_name))
     return result(args.name, figure, limit, all(sums[net][0] <= args.sum_limit_pct for net in NETS))
 
@@ -108,6 +128,7 @@ def main():
     parser.add_argument("--sum-limit-pct", type=float)
     parser.add_argument("--block-report")
     parser.add_argument("--database")
+    parser.add_argument("--spread")
     args = parser.parse_args()
     if (args.limit_pct is None) == (args.sum_limit_pct is None) or \
             (args.sum_limit_pct is not None) != (args.block_report is not None):

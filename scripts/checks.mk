@@ -3,7 +3,7 @@
 # ==========================================================================
 
 .PHONY: checks check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing check-top-ir \
-        check-ir-sum checks-selftest
+        check-top-ir-spread check-ir-sum checks-selftest
 
 CHECKS := $(BUILD)/checks
 
@@ -16,7 +16,8 @@ CHECK_STAGE ?= 6_final
 SKEW_STAGE  ?= 4_cts
 FLAT_STAGE  ?= 6_final
 
-checks: check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing check-top-ir check-ir-sum
+checks: check-scan check-reset-x check-slvt check-util check-skew check-pairs flat-timing check-top-ir \
+        check-top-ir-spread check-ir-sum
 
 # Limits of the specification, section 11.8. The partition's own tree is
 # held to 400 ps of insertion, which bounds the latency that its registers
@@ -87,15 +88,22 @@ check-util:
 # level fails with "no clock tree".
 check-skew: check-skew-npa_part
 
+# SKEW_DIR and SKEW_SDC name another build folder and func constraints
+# (the grade's).
+SKEW_DIR ?=
+SKEW_SDC ?=
+skew_dir  = $(or $(SKEW_DIR),$(BUILD)/$(1))
+
 check-skew-%:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/skew_$*.txt
-	@if [ -f $(BUILD)/$*/$(SKEW_STAGE).odb ]; then \
-	    ( $(call stage_env,$*) FLOW_INPUT=$(BUILD)/$*/$(SKEW_STAGE).odb FLOW_OUTPUT=$(CHECKS)/skew_$* \
+	@if [ -f $(call skew_dir,$*)/$(SKEW_STAGE).odb ]; then \
+	    ( $(call stage_env,$*) $(if $(SKEW_SDC),FLOW_SDC=$(SKEW_SDC)) \
+	      FLOW_INPUT=$(call skew_dir,$*)/$(SKEW_STAGE).odb FLOW_OUTPUT=$(CHECKS)/skew_$* \
 	      $(call layout,scripts/clock_tree.tcl,$(CHECKS)/skew_$*.log) ) || true; \
 	fi
 	@python3 scripts/check_clocks.py skew_$* $(CHECKS)/skew_$*.txt $(CLOCK_LIMITS) \
-	    --database $(BUILD)/$*/$(SKEW_STAGE).odb
+	    --database $(call skew_dir,$*)/$(SKEW_STAGE).odb
 
 # --------------------------------------------------------------------------
 # Flat timing of the routed strip
@@ -107,7 +115,8 @@ FLAT          := $(CHECKS)/flat
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 FLAT_INPUTS   := $(foreach level,$(CHECK_PART) $(CHECK_TOP),$(level)/$(FLAT_STAGE).v $(level)/$(FLAT_STAGE).spef)
 
-flat_environment = FLOW_ROOT=$(ROOT) FLOW_THREADS=$(TOOL_THREADS) \
+FLAT_FUNC_SDC ?=
+flat_environment = FLOW_ROOT=$(ROOT) FLOW_THREADS=$(TOOL_THREADS) FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) \
                    FLAT_PART_NETLIST=$(CHECK_PART)/$(FLAT_STAGE).v FLAT_TOP_NETLIST=$(CHECK_TOP)/$(FLAT_STAGE).v \
                    FLAT_PART_SPEF=$(CHECK_PART)/$(FLAT_STAGE).spef FLAT_TOP_SPEF=$(CHECK_TOP)/$(FLAT_STAGE).spef
 
@@ -175,6 +184,13 @@ TOP_IR_VARIANT ?= a
 TOP_IR_POWER   ?= $(BUILD)/signoff/npa_top-$(TOP_IR_VARIANT)/power/instances.tsv
 TOP_IR_CUT     ?= 1
 TOP_IR_THREADS ?= 8
+# The partitions' run whose power loads them, and the top's limits
+TOP_IR_BLOCK_RUN ?= npa_part-$(TOP_IR_VARIANT)
+TOP_IR_LIMITS    ?= signoff/npa_top.limits.toml
+top_ir_environment = FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_PART_VIEWS=$(CHECK_PART)/abstract \
+                     TOP_IR_VARIANT=$(TOP_IR_VARIANT) TOP_IR_BLOCK_RUN=$(TOP_IR_BLOCK_RUN) \
+                     TOP_IR_LIMITS=$(TOP_IR_LIMITS) TOP_IR_DEF=$(CHECK_TOP)/$(CHECK_STAGE).def \
+                     TOP_IR_POWER=$(TOP_IR_POWER)
 
 check-top-ir:
 	@mkdir -p $(TOP_IR)
@@ -188,24 +204,42 @@ check-top-ir:
 	    else \
 	        cp $(CHECK_PART)/abstract/npa_part.lef $(TOP_IR)/npa_part_cut.lef; \
 	    fi && \
-	    FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_PART_VIEWS=$(CHECK_PART)/abstract \
-	    TOP_IR_VARIANT=$(TOP_IR_VARIANT) TOP_IR_DEF=$(CHECK_TOP)/$(CHECK_STAGE).def \
-	    TOP_IR_BLOCK_LEF=$(TOP_IR)/npa_part_cut.lef TOP_IR_POWER=$(TOP_IR_POWER) FLOW_OUTPUT=$(TOP_IR)/ir \
+	    $(top_ir_environment) TOP_IR_BLOCK_LEF=$(TOP_IR)/npa_part_cut.lef FLOW_OUTPUT=$(TOP_IR)/ir \
 	    openroad -exit -no_init -no_splash -threads $(TOP_IR_THREADS) -log $(TOP_IR)/ir.log scripts/top_ir.tcl \
 	        > /dev/null || { [ ! -f $(TOP_IR)/ir.log ] || tail -n 20 $(TOP_IR)/ir.log; }; \
 	fi
 	@python3 scripts/check_top_ir.py ir_npa_top $(TOP_IR)/ir.txt $(TOP_IR_LIMIT) \
 	    --database $(CHECK_TOP)/$(CHECK_STAGE).def
 
-# Over both levels, the top's drop at a partition's stacks and the
-# partition's own worst drop, from its whole sign-off run, add up to at
-# most 3% a rail. The sum needs that run, so it follows it in make
-# signoff and does not run in CI.
+# The same drop in the router's solver, with the partition's pins uncut.
+# That solver spreads a partition's current along its pin straps, where
+# the cut pins above tie all the partition's stacks together as if its
+# grid had no resistance, so it can read higher (record
+# top-07-drop-cause, step x5). Same inputs and limit.
+TOP_IR_SPREAD := $(CHECKS)/top_ir_spread
+
+check-top-ir-spread:
+	@mkdir -p $(TOP_IR_SPREAD)
+	@rm -f $(TOP_IR_SPREAD)/ir.txt
+	@if [ ! -f $(TOP_IR_POWER) ]; then \
+	    echo "check-top-ir-spread: no power run of the layout: $(TOP_IR_POWER) is missing"; \
+	elif [ -f $(CHECK_TOP)/$(CHECK_STAGE).def ]; then \
+	    $(top_ir_environment) TOP_IR_BLOCK_LEF=$(CHECK_PART)/abstract/npa_part.lef FLOW_OUTPUT=$(TOP_IR_SPREAD)/ir \
+	    $(call layout,scripts/top_ir.tcl,$(TOP_IR_SPREAD)/ir.log) || true; \
+	fi
+	@python3 scripts/check_top_ir.py ir_spread_npa_top $(TOP_IR_SPREAD)/ir.txt $(TOP_IR_LIMIT) \
+	    --database $(CHECK_TOP)/$(CHECK_STAGE).def
+
+# Over both levels, the top's drop at a partition's terminal, the
+# stricter of the two models above, and the partition's own worst drop,
+# from its whole sign-off run, add up to at most 3% a rail. The sum needs
+# that run, so it follows it in make signoff and does not run in CI.
 TOP_IR_SUM_LIMIT := --sum-limit-pct 3.0
+TOP_IR_SUM_BLOCK ?= $(BUILD)/signoff/npa_part-$(TOP_IR_VARIANT)/report.json
 
 check-ir-sum:
 	@python3 scripts/check_top_ir.py ir_sum_npa_top $(TOP_IR)/ir.txt $(TOP_IR_SUM_LIMIT) \
-	    --block-report $(BUILD)/signoff/npa_part-$(TOP_IR_VARIANT)/report.json
+	    --spread $(TOP_IR_SPREAD)/ir.txt --block-report $(TOP_IR_SUM_BLOCK)
 
 # --------------------------------------------------------------------------
 # Each check refuses a bad input
@@ -235,7 +269,11 @@ checks-selftest: $(CHECKS)/cells.v
 	@$(call expect_fail,ir_npa_top,python3 scripts/check_top_ir.py ir_npa_top tests/cases/top_ir_high.txt \
 	    $(TOP_IR_LIMIT))
 	@$(call expect_fail,ir_sum_npa_top,python3 scripts/check_top_ir.py ir_sum_npa_top tests/cases/top_ir_sum_high.txt \
-	    $(TOP_IR_SUM_LIMIT) --block-report tests/cases/part_ir_report.json)
+	    $(TOP_IR_SUM_LIMIT) --spread tests/cases/top_ir_sum_high.txt --block-report tests/cases/part_ir_report.json)
+	@$(call expect_fail,ir_sum_npa_top,python3 scripts/check_top_ir.py ir_sum_npa_top tests/cases/top_ir_sum_low.txt \
+	    $(TOP_IR_SUM_LIMIT) --spread tests/cases/top_ir_sum_high.txt --block-report tests/cases/part_ir_report.json)
+	@$(call expect_fail,ir_spread_npa_top,$(MAKE) --no-print-directory check-top-ir-spread CHECKS=$(SELFTEST) \
+	    TOP_IR_POWER=$(SELFTEST)/no_power_run.tsv)
 	@$(call expect_fail,ir_npa_top,$(MAKE) --no-print-directory check-top-ir CHECKS=$(SELFTEST) \
 	    TOP_IR_POWER=$(SELFTEST)/no_power_run.tsv)
 	@mkdir -p $(SELFTEST)/no_block && cp tests/cases/util_sparse.def $(SELFTEST)/no_block/$(CHECK_STAGE).def

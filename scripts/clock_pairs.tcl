@@ -25,7 +25,12 @@ foreach partition [get_cells -filter "ref_name == npa_part"] {
     read_spef -path [get_full_name $partition] $::env(FLAT_PART_SPEF)
 }
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_ROOT)/constraints/npa_top_func.sdc
+# FLAT_FUNC_SDC names another func constraints file (the grade's).
+if {[info exists ::env(FLAT_FUNC_SDC)] && $::env(FLAT_FUNC_SDC) ne ""} {
+    read_sdc $::env(FLAT_FUNC_SDC)
+} else {
+    read_sdc $::env(FLOW_ROOT)/constraints/npa_top_func.sdc
+}
 
 # --------------------------------------------------------------------------
 # Pairs of registers by clock

@@ -48,7 +48,12 @@ proc read_parasitics {partitions} {
 # read once more.
 read_parasitics $partitions
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_ROOT)/constraints/npa_top_$mode.sdc
+# FLAT_FUNC_SDC names another func constraints file (the grade's).
+if {$mode eq "func" && [info exists ::env(FLAT_FUNC_SDC)] && $::env(FLAT_FUNC_SDC) ne ""} {
+    read_sdc $::env(FLAT_FUNC_SDC)
+} else {
+    read_sdc $::env(FLOW_ROOT)/constraints/npa_top_$mode.sdc
+}
 read_parasitics $partitions
 
 # The top's constraints see each partition as a block, so the derate of

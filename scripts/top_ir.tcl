@@ -32,6 +32,10 @@ source $::env(FLOW_ROOT)/flow/npa_top/setup.tcl
 
 set output $::env(FLOW_OUTPUT)
 set variant $::env(TOP_IR_VARIANT)
+# The partitions' run in runs/signoff.csv and the top's limits; the grade
+# names its own.
+set block_run [expr {[info exists ::env(TOP_IR_BLOCK_RUN)] ? $::env(TOP_IR_BLOCK_RUN) : "npa_part-$variant"}]
+set limits_file [expr {[info exists ::env(TOP_IR_LIMITS)] ? $::env(TOP_IR_LIMITS) : "signoff/npa_top.limits.toml"}]
 
 # SS supply in volts, the corner of the limits' [power]
 set supply 0.63
@@ -122,7 +126,7 @@ set block_mw [dict create]
 foreach line [read_lines $::env(FLOW_ROOT)/runs/signoff.csv] {
     lassign [split $line ,] run figure value
     foreach master $flow_blocks {
-        if {$run eq "$master-$variant" && $figure eq "power_mw"} {
+        if {$run eq $block_run && $figure eq "power_mw"} {
             dict set block_mw $master $value
         }
     }
@@ -130,7 +134,7 @@ foreach line [read_lines $::env(FLOW_ROOT)/runs/signoff.csv] {
 
 # Each SRAM draws its power from the run and the limits' figure on top.
 set macro_mw [dict create]
-foreach line [read_lines $::env(FLOW_ROOT)/signoff/npa_top.limits.toml] {
+foreach line [read_lines $::env(FLOW_ROOT)/$limits_file] {
     if {[regexp {^macro_mw\.(\w+)\s*=\s*([0-9.]+)} $line -> macro value]} {
         dict set macro_mw $macro $value
     }
@@ -169,7 +173,7 @@ foreach inst [$block getInsts] {
     set power_w [dict get $watts $name]
     if {$master in $flow_blocks} {
         if {![dict exists $block_mw $master]} {
-            error "top_ir: runs/signoff.csv records no power_mw of $master-$variant"
+            error "top_ir: runs/signoff.csv records no power_mw of $block_run"
         }
         dict set block_instances $name $master
         set power_w [expr {1e-3 * [dict get $block_mw $master]}]
