@@ -95,16 +95,8 @@ estimate_parasitics -placement
 # the clocks would pay that in setup one way and in hold buffers the
 # other. Delay cells at the root of axi_clk bring the mean arrival at its
 # registers to that of the core registers that exchange data with them.
-# The means are taken at FF, where hold between the clocks is tightest.
-proc mean_clock_pin_arrival {pins clock scene} {
-    set sum 0.0
-    foreach pin $pins {
-        with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-        regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late
-        set sum [expr {$sum + ($early + $late) / 2}]
-    }
-    expr {$sum / [llength $pins]}
-}
+# The means are taken at FF, where hold between the clocks is tightest
+# (mean_clock_pin_arrival, flow/npa_top/setup.tcl).
 
 set axi_clock_pins [all_registers -clock axi_clk -clock_pins]
 set core_registers [dict create]
@@ -139,6 +131,61 @@ while {$gap > $step / 2} {
 set_dont_touch $axi_delay_cells
 puts [format "clock: %d delay cells at the root of axi_clk leave %.1f ps between the means" \
     [llength $axi_delay_cells] $gap]
+
+# --------------------------------------------------------------------------
+# Partition pins against the top's registers
+# --------------------------------------------------------------------------
+
+# The builder balances the top's registers against a partition's pin plus
+# the partition's latest internal latency, but the partition's registers
+# that talk to the top are its port registers, which the partition's own
+# tree reaches earlier. Where FLOW_PART_PORT_LATENCY gives their mean
+# latency (scripts/port_latency.tcl, run on the routed partition), delay
+# cells before each partition's clock pin bring that mean level with the
+# mean arrival of the top registers that exchange data with the
+# partition, at SS, where skew is judged (the grade's top): a cell stays
+# only where it leaves the two means closer.
+if {[top_part_latencies]} {
+    set part_delay_cell BUFx2_ASAP7_75t_R
+    set part_delay_cells {}
+    foreach inst [flow_insts_of npa_part] {
+        set name [$inst getName]
+        set talking [dict create]
+        foreach pin [concat \
+                [get_fanin -to [get_pins $name/* -filter "direction == input"] -startpoints_only -flat] \
+                [get_fanout -from [get_pins $name/* -filter "direction == output"] -endpoints_only -flat]] {
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $core_registers $cell]} {
+                dict set talking $cell 1
+            }
+        }
+        set talking_pins [get_pins -of_objects [get_cells [dict keys $talking]] -filter "name == CLK"]
+        set clock_pin [get_pins $name/core_clk]
+        set top_mean [mean_clock_pin_arrival $talking_pins core_clk SS]
+        set gap [expr {$top_mean - [mean_clock_pin_arrival $clock_pin core_clk SS] - $port_latency}]
+        set first_gap $gap
+        set count 0
+        while {$count < 3} {
+            set buffer [insert_buffer -buffer_cell $part_delay_cell -load_pins $clock_pin \
+                -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+            estimate_parasitics -placement
+            set trial [expr {$top_mean - [mean_clock_pin_arrival $clock_pin core_clk SS] - $port_latency}]
+            if {abs($trial) >= abs($gap)} {
+                remove_delay_cell $buffer
+                estimate_parasitics -placement
+                break
+            }
+            lappend part_delay_cells $buffer
+            set gap $trial
+            incr count
+        }
+        puts [format "clock: %s: %d top registers talk to it at %.1f ps; its port registers %.1f ps earlier, %d delay cells leave %.1f ps" \
+            $name [dict size $talking] $top_mean $first_gap $count $gap]
+    }
+    if {[llength $part_delay_cells] > 0} {
+        set_dont_touch $part_delay_cells
+    }
+}
 
 global_connect
 

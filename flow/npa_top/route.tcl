@@ -97,6 +97,26 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
             set clean 0
         }
     }
+    # On the first extracted wires, the grade's top levels the registers
+    # that drive the partitions' resets with the partitions' registers,
+    # and the merge registers' leaves with their partners
+    # (top_level_reset_registers and top_level_merge_leaves,
+    # flow/npa_top/setup.tcl); the next round routes the cells placed.
+    if {$round == 0 && [top_part_latencies]} {
+        global_route -start_incremental
+        set ::top_delay_cells {}
+        # Leaves first: a cell after a leaf buffer delays every load on it.
+        set placed [top_level_merge_leaves]
+        incr placed [top_level_reset_registers]
+        if {$placed > 0} {
+            set_dont_touch $::top_delay_cells
+        }
+        detailed_placement
+        global_route -end_incremental
+        if {$placed > 0} {
+            set clean 0
+        }
+    }
     set slews [sta::max_slew_violation_count]
     set loads [sta::max_capacitance_violation_count]
     puts [format "route: extracted, round %d, %d slew and %d load misses" $round $slews $loads]
