@@ -466,3 +466,4 @@ include scripts/checks.mk
 include scripts/xor.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include scripts/grade.mk

@@ -45,6 +45,22 @@ npa_part-b,setup_slack_ns,0.038433
 npa_part-b,synth_cells,19770
 npa_part-b,timed_endpoints,22646
 npa_part-b,wire_length_um,174301
+npa_part_g125,bench_cycles,9601
+npa_part_g125,bench_sustained_cycles,2331
+npa_part_g125,bench_sustained_from_ns,2031.2
+npa_part_g125,bench_sustained_to_ns,3896
+npa_part_g125,cell_area_um2,3904.16
+npa_part_g125,core_area_um2,9347.06
+npa_part_g125,die_area_um2,9724.98
+npa_part_g125,excepted_endpoints,8
+npa_part_g125,exceptions,5
+npa_part_g125,hold_slack_ns,0.004026
+npa_part_g125,period_ns,0.8
+npa_part_g125,power_mw,92.3566
+npa_part_g125,setup_slack_ns,0.02827
+npa_part_g125,synth_cells,20527
+npa_part_g125,timed_endpoints,22646
+npa_part_g125,wire_length_um,172582
 npa_top,bench_cycles,15960
 npa_top,bench_lane_samples_per_cycle,1
 npa_top,cell_area_um2,7346.98
@@ -93,3 +109,20 @@ npa_top-b,setup_slack_ns,0.02092
 npa_top-b,synth_cells,33155
 npa_top-b,timed_endpoints,44112
 npa_top-b,wire_length_um,417386
+npa_top_g125,bench_cycles,20066
+npa_top_g125,bench_lane_samples_per_cycle,1
+npa_top_g125,bench_sustained_from_ns,12611.6
+npa_top_g125,bench_sustained_to_ns,14504.4
+npa_top_g125,cell_area_um2,7409.38
+npa_top_g125,core_area_um2,82373.9
+npa_top_g125,die_area_um2,82754.3
+npa_top_g125,excepted_endpoints,42
+npa_top_g125,exceptions,7
+npa_top_g125,hold_slack_ns,0.009116
+npa_top_g125,max_delays_ns,0.8
+npa_top_g125,period_ns,0.8
+npa_top_g125,power_mw,421.688
+npa_top_g125,setup_slack_ns,0.024628
+npa_top_g125,synth_cells,33435
+npa_top_g125,timed_endpoints,44115
+npa_top_g125,wire_length_um,419152
