@@ -134,6 +134,37 @@ proc remove_delay_cell {buffer} {
     odb::dbNet_destroy $output
 }
 
+# Adds delay cells, one at a time and three at most, while each leaves the
+# worst skew lower: insert places one and returns it, evaluate returns the
+# worst skew, both run in the caller's frame. A cell that does not help
+# is taken out again. Returns the cells kept and the worst skew left, and
+# adds the cells to top_delay_cells.
+proc add_delay_cells {worst insert evaluate} {
+    set count 0
+    while {$count < 3} {
+        set buffer [uplevel 1 $insert]
+        set trial [uplevel 1 $evaluate]
+        if {$trial >= $worst} {
+            remove_delay_cell $buffer
+            break
+        }
+        lappend ::top_delay_cells $buffer
+        set worst $trial
+        incr count
+    }
+    return [list $count $worst]
+}
+
+# The worst skew between any register of a leaf and its partners: pairs
+# holds each register with its partners' arrivals.
+proc leaf_worst {pairs} {
+    set worst 0.0
+    foreach {cell times} $pairs {
+        set worst [expr {max($worst, [worst_distance [mean_clock_pin_arrival [get_pins $cell/CLK] core_clk SS] $times])}]
+    }
+    return $worst
+}
+
 # The partitions' register latencies that scripts/port_latency.tcl wrote
 # (the grade's top): sets port_latency, port_least, port_most, all_least
 # and all_most, or returns
@@ -187,20 +218,11 @@ proc top_level_reset_registers {} {
             set reset_clock [get_pins $cell/CLK]
             set worst [worst_distance [mean_clock_pin_arrival $reset_clock core_clk SS] $reset_partners]
             set first_worst $worst
-            set count 0
-            while {$count < 3} {
-                set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $reset_clock \
-                    -buffer_name ${name}_reset_clock_delay -net_name ${name}_reset_clock_delay]
-                set trial [worst_distance [mean_clock_pin_arrival $reset_clock core_clk SS] $reset_partners]
-                if {$trial >= $worst} {
-                    remove_delay_cell $buffer
-                    break
-                }
-                lappend ::top_delay_cells $buffer
-                set worst $trial
-                incr count
-                incr placed
-            }
+            lassign [add_delay_cells $worst \
+                {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $reset_clock \
+                     -buffer_name ${name}_reset_clock_delay -net_name ${name}_reset_clock_delay} \
+                {worst_distance [mean_clock_pin_arrival $reset_clock core_clk SS] $reset_partners}] count worst
+            incr placed $count
             puts [format "setup: %s drives %s's reset: %d delay cells, skew to its farthest partner %.1f ps (%.1f ps before)" \
                 $cell $name $count $worst $first_worst]
         }
@@ -276,27 +298,15 @@ proc top_level_merge_leaves {} {
         foreach cell $members {
             lappend pairs $cell [arrivals_of [partners_of $cell $core_registers $partitions] $partitions]
         }
-        set worst 0.0
-        foreach {cell times} $pairs {
-            set worst [expr {max($worst, [worst_distance [mean_clock_pin_arrival [get_pins $cell/CLK] core_clk SS] $times])}]
-        }
+        set worst [leaf_worst $pairs]
         set first_worst $worst
         set count 0
-        while {$count < 3 && $first_worst > 0} {
-            set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $net] \
-                -buffer_name merge_clock_delay -net_name merge_clock_delay]
-            set trial 0.0
-            foreach {cell times} $pairs {
-                set trial [expr {max($trial, [worst_distance [mean_clock_pin_arrival [get_pins $cell/CLK] core_clk SS] $times])}]
-            }
-            if {$trial >= $worst} {
-                remove_delay_cell $buffer
-                break
-            }
-            lappend ::top_delay_cells $buffer
-            set worst $trial
-            incr count
-            incr placed
+        if {$first_worst > 0} {
+            lassign [add_delay_cells $worst \
+                {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $net] \
+                     -buffer_name merge_clock_delay -net_name merge_clock_delay} \
+                {leaf_worst $pairs}] count worst
+            incr placed $count
         }
         if {$count > 0} {
             puts [format "setup: leaf %s (%d registers): %d delay cells, worst skew %.1f ps (%.1f ps before)" \
