@@ -139,15 +139,23 @@ puts [format "clock: %d delay cells at the root of axi_clk leave %.1f ps between
 # The builder balances the top's registers against a partition's pin plus
 # the partition's latest internal latency, but the partition's registers
 # that talk to the top are its port registers, which the partition's own
-# tree reaches earlier. Where FLOW_PART_PORT_LATENCY gives their mean
-# latency (scripts/port_latency.tcl, run on the routed partition), delay
-# cells before each partition's clock pin bring that mean level with the
-# mean arrival of the top registers that exchange data with the
-# partition, at SS, where skew is judged (the grade's top): a cell stays
-# only where it leaves the two means closer.
+# tree reaches earlier. Where FLOW_PART_PORT_LATENCY gives their latency
+# (scripts/port_latency.tcl, run on the routed partition), delay cells
+# before each partition's clock pin bring them level with the top
+# registers that exchange data with the partition, at SS, where skew is
+# judged (the grade's top): a cell stays only where it lowers the largest
+# skew between the two sides (add_delay_cells, flow/npa_top/setup.tcl).
 if {[top_part_latencies]} {
     set part_delay_cell BUFx2_ASAP7_75t_R
-    set part_delay_cells {}
+    set ::top_delay_cells {}
+
+    # The largest skew between a partition's port registers (its clock pin
+    # plus port_least to port_most) and the top registers' arrivals
+    proc port_worst {clock_pin partners} {
+        set pin [mean_clock_pin_arrival $clock_pin core_clk SS]
+        worst_distance $pin [concat [lmap partner $partners {expr {$partner - $::port_least}}] \
+            [lmap partner $partners {expr {$partner - $::port_most}}]]
+    }
     foreach inst [flow_insts_of npa_part] {
         set name [$inst getName]
         set talking [dict create]
@@ -161,29 +169,22 @@ if {[top_part_latencies]} {
         }
         set talking_pins [get_pins -of_objects [get_cells [dict keys $talking]] -filter "name == CLK"]
         set clock_pin [get_pins $name/core_clk]
-        set top_mean [mean_clock_pin_arrival $talking_pins core_clk SS]
-        set gap [expr {$top_mean - [mean_clock_pin_arrival $clock_pin core_clk SS] - $port_latency}]
-        set first_gap $gap
-        set count 0
-        while {$count < 3} {
-            set buffer [insert_buffer -buffer_cell $part_delay_cell -load_pins $clock_pin \
-                -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
-            estimate_parasitics -placement
-            set trial [expr {$top_mean - [mean_clock_pin_arrival $clock_pin core_clk SS] - $port_latency}]
-            if {abs($trial) >= abs($gap)} {
-                remove_delay_cell $buffer
-                estimate_parasitics -placement
-                break
-            }
-            lappend part_delay_cells $buffer
-            set gap $trial
-            incr count
+        set partners {}
+        foreach pin $talking_pins {
+            lappend partners [mean_clock_pin_arrival $pin core_clk SS]
         }
-        puts [format "clock: %s: %d top registers talk to it at %.1f ps; its port registers %.1f ps earlier, %d delay cells leave %.1f ps" \
-            $name [dict size $talking] $top_mean $first_gap $count $gap]
+        set top_mean [expr {([tcl::mathop::+ {*}$partners]) / [llength $partners]}]
+        set first_worst [port_worst $clock_pin $partners]
+        lassign [add_delay_cells $first_worst \
+            {insert_buffer -buffer_cell $part_delay_cell -load_pins $clock_pin \
+                 -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay} \
+            {estimate_parasitics -placement; port_worst $clock_pin $partners}] count worst
+        estimate_parasitics -placement
+        puts [format "clock: %s: %d top registers talk to it, at %.1f ps on average; %d delay cells, skew to the farthest %.1f ps (%.1f ps without)" \
+            $name [dict size $talking] $top_mean $count $worst $first_worst]
     }
-    if {[llength $part_delay_cells] > 0} {
-        set_dont_touch $part_delay_cells
+    if {[llength $::top_delay_cells] > 0} {
+        set_dont_touch $::top_delay_cells
     }
 }
 
