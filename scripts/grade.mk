@@ -256,3 +256,24 @@ equiv-top-g125: $(G125_TOP)/6_final.odb rtl-b
 	PROVE_TOP=npa_top PROVE_NETLIST=build/npa_top_g125/6_final.v PROVE_FILES="$(TOP_RTL_B)" \
 	PROVE_CLOCKS="core_clk axi_clk" PROVE_STAGES=build/npa_top_g125/1_synth_stages PROVE_DIR=build/npa_top_g125/equiv \
 	PROVE_BLACKBOX=npa_part PROVE_BLOCK_LIB=build/npa_part_g125/abstract/npa_part_SS.lib $(prove)
+
+# --------------------------------------------------------------------------
+# Sign-off of the grade
+# --------------------------------------------------------------------------
+
+# The partition's whole run before the top's, whose level check and drop
+# read it; SIGNOFF_RELEASE=1 follows each with its release run in a
+# folder of its own, as make signoff does for revisions A and B. Then the
+# grade's proofs, pin check and own checks (make -k, past a listed miss).
+.PHONY: signoff-g125
+signoff-g125: grade synth-part-g125 synth-top-g125
+	@failed=0; \
+	for config in npa_part_g125 npa_top_g125; do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed=1; \
+	    if [ -n "$(SIGNOFF_RELEASE)" ]; then \
+	        signoff run signoff/$$config.toml --release --out $(BUILD)/signoff/$$config.release || failed=1; \
+	    fi; \
+	done; \
+	$(MAKE) equiv-g125 || failed=1; \
+	$(MAKE) -k checks-g125 || failed=1; \
+	exit $$failed
