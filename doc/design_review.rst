@@ -187,3 +187,72 @@ below. They are numbered N1 to N5.
      - The clear pass writes all 64 zero rows to ch*_coef_* before the
        channel is ready (section 2.2).
      - Bench run resets: 64 zero rows expected after each core reset.
+
+3. Review of the 1.25 GHz grade's plan
+======================================
+
+The grade's plan (revision B's function at 800 ps on the released strip)
+was reviewed against the requirements before its work began. Its
+findings are G1 to G6; the last column names what covers each and what
+it showed so far (specification, section 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 800 ps the skew between talking flops is held to 40.0 ps, and
+       the released top's tree gives 43.0 ps.
+     - Serious
+     - The grade's top tree is levelled to the registers that talk
+       across it: partition pins at the tree stage, reset and merge
+       registers on extracted wires (section 12.5).
+     - Own skew check on the routed top, two placements (record
+       g125-03-skew-and-drop): 46.6 ps on the flow's placement, 39.3 ps
+       on the second; a listed miss (``pairs_npa_top_g125``).
+   * - G2
+     - CI for revisions A and B already takes about two hours under
+       load, and the grade would add to it.
+     - Serious
+     - The grade's part of CI runs as a second job beside A and B's,
+       with the sign-off runs' cores pinned (six and nine).
+     - Clean-clone CI rehearsal with its time recorded (record
+       ci-05-grade-job), against 150 minutes.
+   * - G3
+     - Pipeline stages on the read-back and tap paths would spend the 7
+       free gap cycles rather than solve cycles.
+     - Serious
+     - No stage is added: the gap of record g125-01-gap lies inside the
+       levels and closed by layout alone (section 12.3).
+     - The locked benches on revision B's RTL, which is the grade's
+       (minimum gap and sustained runs at both levels, in CI and in the
+       grade's sign-off runs).
+   * - G4
+     - The loop's budget at 800 ps is about 645 ps with change 1's carry
+       detect on the valid bit.
+     - Minor
+     - The grade keeps no margin for change 1, which is in its logic.
+     - The grade partition's report into the valid registers (+54.3 ps,
+       +43.0 ps) and bit 31 of L0 (+71.0 ps, +70.0 ps) (record
+       g125-02-layouts).
+   * - G5
+     - The axi_clk paths lose 94.8 ps, not 47.4.
+     - Minor
+     - The grade's constraints give axi_clk 1600 ps and keep the port
+       delays in picoseconds.
+     - The grade's AXI-domain paths at SS, flat, on the final routed
+       layouts: +23.1 ps into axi_clk registers (from s_axi_awvalid),
+       +32.9 ps from them, +190.7 ps to the AXI outputs (record
+       g125-03-skew-and-drop).
+   * - G6
+     - The latency not shared stays at 400 ps, derived from the OCV share
+       and not from the period.
+     - Minor
+     - The own latency check keeps 400 ps at the grade.
+     - Own latency check on the grade's top: 391.3 ps (record
+       g125-03-skew-and-drop).

@@ -226,3 +226,13 @@ core_rst_n     ch*_coef_valid, ch*_tap_update and irq low; ch*_tap_target zero.
 axi_rst_n      AXI outputs low, no response for the abandoned access. Engine
                registers, tables, sectors and ch* outputs are not affected.
 =============  ===================================================================
+
+7. The 1.25 GHz grade
+=====================
+
+The grade (specification, section 12) has the ports, pin places,
+latencies, protocols and register map of revision B. It adds no
+pipeline stage on any path, so rb_ack stays four cycles after rb_req at
+the partition's ports and the channel is ready 153 cycles after an
+accepted gate fall. Only the clocks change: core_clk 800 ps and axi_clk
+1600 ps, with the port budgets of section 1 kept in picoseconds.

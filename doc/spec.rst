@@ -936,3 +936,137 @@ On the final layout (run top-20) the skew between talking flops is 43.0
 ps, between ``u_eng1.u_merge``'s registers on the two halves of the
 root, and the latency not shared 381.1 ps. The skew is a listed miss
 (run top-06-skew-branch).
+
+12. Speed grade 1.25 GHz
+========================
+
+12.1 Scope
+----------
+
+The grade is a derivative of revision B for a product that needs the
+engine at 1.25 GHz in the same place on the die. Its function is
+revision B's, changes 1 and 2 in the logic, with no spare-cell patch;
+its modules are ``npa_part`` and ``npa_top``, signed off as the
+configurations ``npa_part_g125`` and ``npa_top_g125``, built in folders
+of their own (``make grade``). Kept as released: the partition outline
+83.376 x 116.640 um and the strip 704.592 x 117.450 um, the four
+partitions in a row at their released places (channels of at most
+10 um), every pin at its released layer and rectangle, the layers
+(partitions M1 to M5, top to M7, supply M8 and M9), the SRAMs, the bump
+map of section 11.7, the lane clock gates, full scan and the spare
+groups. Revisions A and B are not changed by the grade: their routed
+DEFs stay byte-identical (records g125-01-gap and g125-02-layouts).
+
+12.2 Clocks and budgets
+-----------------------
+
+core_clk is 800 ps; axi_clk is 1600 ps, core_clk divided by two and
+timed as synchronous, within -20 to +60 ps of its edge as before; scan
+shift stays at 100 MHz. Uncertainty is 25 ps for setup and 8 ps for
+hold; setup is timed at SS with 5% OCV, hold at SS and FF, in both
+modes. ``scripts/grade_sdc.py`` writes the grade's functional
+constraints from the released ones by changing the periods and the
+reset ports' one-period bound alone.
+
+The top's port budgets stay at the specification's picoseconds
+(ch*_det_* 380 ps, ch*_coef_* 340 ps, ch*_tap_* 425 ps, s_axi_* and irq
+930 ps), so the paths inside the block lose the whole 47.4 ps of
+core_clk and 94.8 ps of axi_clk. The partition's budgets are derived
+from the top's as in section 11.2: each outside share is the top's
+register, wire and adder delay, which the period does not change, so it
+stays, and the inside share loses the 47.4 ps.
+
+====================================  ========  ========  ===========================
+Ports                                 Outside   Inside    Inside need (section 11.2)
+====================================  ========  ========  ===========================
+``det_gate``, ``det_sample``,         530 ps    270 ps    about 100 ps
+``det_bit``
+``tgt_tap``, ``tw_*``, ``rb_req``,    500 ps    300 ps    about 100 ps
+``rb_addr``, ``ctl_half``
+``rb_ack``, ``rb_data``               550 ps    250 ps    about 120 ps
+``rst_n``                             250 ps    550 ps    reset tree
+====================================  ========  ========  ===========================
+
+12.3 RTL
+--------
+
+Revision B's routed layouts, timed at the grade's clocks before any
+change (record g125-01-gap), fail 73 endpoints flat, all inside one
+level and by at most 31.7 ps: the solver's store (-31.7 ps), the AXI
+write-data inputs (-25.5 ps), the merge add of the read-back (-17.0 ps)
+and a lane's lag products (-12.0 ps). None is in the accumulate loop or
+on a wire across the strip. A new placement and routing at 800 ps closed
+them all (record g125-02-layouts), so the grade makes no RTL change: no
+pipeline stage is added, the read-back and tgt_tap paths keep their
+latencies (0 of the 7 free gap cycles spent), the channel is ready at
+F + 153 as in section 11.5, and no port's latency or protocol changes
+(the interface notes hold for the grade as written). The solve still
+takes 2,541 cycles.
+
+The accumulate loop stays one cycle. At 800 ps section 11.4's logic
+share is about 645 ps; the grade keeps no margin for change 1, which is
+in its logic, and the routed partition has +71.0 ps and +70.0 ps into
+bit 31 of L0 and +54.3 ps and +43.0 ps into the valid registers at SS
+(record g125-02-layouts).
+
+12.4 Floorplan, grid and flow
+-----------------------------
+
+The layout scripts are the released levels'. The grade gives them its
+constraints and a released floorplan, ``flow/grade/LEVEL_released.tcl``,
+which ``scripts/released_floorplan.py`` writes from the released routed
+DEFs: the partition takes the released die instead of sizing its own,
+the top places the partitions at their released origins and checks its
+strip against the released one, and both levels move every signal pin to
+its released rectangle. The margins that revision A keeps for changes 1
+and 2 are left out. The grid is the released one, so the feed and bump
+points of section 11.7 serve the grade unchanged.
+
+12.5 Clock trees
+----------------
+
+The skew between talking flops is held to 5% of the period, 40.0 ps for
+core_clk and 80.0 ps for axi_clk. The latency not shared by talking
+registers stays at 400 ps, because it follows from the fixed OCV share
+of section 11.8 and not from the period; for the same reason the
+partition's insertion stays held to 400 ps, and its skew to 40.0 ps.
+
+The builder balances the top's registers against a partition's pin plus
+the latest latency inside it, while the partition's registers that talk
+to the top are its port registers, which the partition's tree reaches
+earlier (228.2 ps on average against 232.3 ps over all registers, and
+223.6 to 234.0 ps against 223.6 to 244.8 ps). The grade's top therefore
+levels its tree to the registers that talk across it (record
+g125-03-skew-and-drop):
+
+1. At the tree stage each partition's clock pin takes the delay cells
+   that leave the least skew between its port registers and the top
+   registers that exchange data with it.
+2. On the first extracted wires of the routing stage, the registers that
+   drive a partition's reset take the delay cells that leave the least
+   skew to all the partition's registers and to the register before
+   them, and each leaf clock net of the engines' merge registers the
+   cells that leave the least skew between its registers and theirs.
+
+The routed top measures 46.6 ps of skew on the flow's placement and
+39.3 ps on a second placement, against 40.0 ps; the skew is a listed miss
+(section 12.6).
+
+12.6 Figures
+------------
+
+================================================  ==========================  ===============================
+Figure                                            Grade                       Run
+================================================  ==========================  ===============================
+partition setup / hold (sign-off, SS / FF)        +28.3 ps / +4.0 ps          npa_part_g125 whole run
+partition static drop (sustained window)          0.67% VDD, 0.62% VSS        npa_part_g125 whole run
+partition power (SS, sustained window)            92.4 mW                     npa_part_g125 whole run
+partition utilization, SLVT                       62.3%, 16.6%                g125-02-layouts
+partition tree: skew, insertion                   24.7 ps, 235.9 to 260.6 ps  g125-02-layouts
+skew between talking flops, top                   46.6 ps (39.3 ps seed 2)    g125-03-skew-and-drop
+latency not shared, top                           391.3 ps                    g125-03-skew-and-drop
+axi_clk paths, flat, SS: in / out / to ports      +23.1 / +32.9 / +190.7 ps   g125-03-skew-and-drop
+================================================  ==========================  ===============================
+
+The top's sign-off figures, drop and flat timing of the final layout are
+given in the README's section on the grade, each with its run.

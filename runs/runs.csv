@@ -56,3 +56,7 @@ top-20,npa_top,final,30.3,0.0,9.8,0,0,50384,52988,part-07-sustained-drop.rst
 top-b-03,npa_top_b,final,15.3,0.0,9.8,0,0,50384,52988,part-07-sustained-drop.rst
 part-b-04,npa_part_b,final,35.3,0.0,9.5,,0,5780,25581,signoff-all-02.rst
 top-b-04,npa_top_b,final,15.3,0.0,9.8,,0,50384,52988,signoff-all-02.rst
+g125-part-01,npa_part_g125,final,22.6,0.0,4.3,,0,5776.8,26033,g125-02-layouts.rst
+g125-top-01,npa_top_g125,final,21.5,0.0,9.4,,0,50143.8,52243,g125-02-layouts.rst
+g125-top-08,npa_top_g125,final,11.6,0.0,10.2,,0,50158.5,53080,g125-03-skew-and-drop.rst
+g125-top-08s2,npa_top_g125,final,17.7,0.0,10.0,,0,50081.7,52260,g125-03-skew-and-drop.rst
