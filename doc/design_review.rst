@@ -222,7 +222,8 @@ it showed so far (specification, section 12).
      - The grade's part of CI runs as a second job beside A and B's,
        with the sign-off runs' cores pinned (six and nine).
      - Clean-clone CI rehearsal with its time recorded (record
-       ci-05-grade-job), against 150 minutes.
+       ci-05-grade-job): 75 passed, 0 failed in 67 minutes, the grade's
+       job 26 of them, against 150 minutes.
    * - G3
      - Pipeline stages on the read-back and tap paths would spend the 7
        free gap cycles rather than solve cycles.
