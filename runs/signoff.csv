@@ -113,16 +113,16 @@ npa_top_g125,bench_cycles,20066
 npa_top_g125,bench_lane_samples_per_cycle,1
 npa_top_g125,bench_sustained_from_ns,12611.6
 npa_top_g125,bench_sustained_to_ns,14504.4
-npa_top_g125,cell_area_um2,7409.38
+npa_top_g125,cell_area_um2,7424.09
 npa_top_g125,core_area_um2,82373.9
 npa_top_g125,die_area_um2,82754.3
 npa_top_g125,excepted_endpoints,42
 npa_top_g125,exceptions,7
-npa_top_g125,hold_slack_ns,0.009116
+npa_top_g125,hold_slack_ns,0.01011
 npa_top_g125,max_delays_ns,0.8
 npa_top_g125,period_ns,0.8
-npa_top_g125,power_mw,421.688
-npa_top_g125,setup_slack_ns,0.024628
+npa_top_g125,power_mw,420.56
+npa_top_g125,setup_slack_ns,0.009992
 npa_top_g125,synth_cells,33435
 npa_top_g125,timed_endpoints,44115
-npa_top_g125,wire_length_um,419152
+npa_top_g125,wire_length_um,420295

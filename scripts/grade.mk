@@ -277,3 +277,14 @@ signoff-g125: grade synth-part-g125 synth-top-g125
 	$(MAKE) equiv-g125 || failed=1; \
 	$(MAKE) -k checks-g125 || failed=1; \
 	exit $$failed
+
+# Pictures of the grade's VDD drop: the partition's from its whole run, the
+# top's from both own drop models, after make signoff-g125
+.PHONY: drop-maps-g125
+drop-maps-g125:
+	python3 scripts/drop_map.py $(BUILD)/signoff/npa_part_g125/ir/VDD.voltage.csv --net VDD --supply 0.63 \
+	    --width 200 --zoom 3 --out doc/images/npa_part_g125_drop_vdd.png
+	python3 scripts/drop_map.py $(BUILD)/checks_g125/top_ir/ir_VDD.voltage.csv --net VDD --supply 0.63 \
+	    --width 1400 --out doc/images/npa_top_g125_drop_vdd.png
+	python3 scripts/drop_map.py $(BUILD)/checks_g125/top_ir_spread/ir_VDD.voltage.csv --net VDD --supply 0.63 \
+	    --width 1400 --out doc/images/npa_top_g125_drop_vdd_spread.png
