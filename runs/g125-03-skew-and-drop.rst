@@ -169,10 +169,11 @@ ir_sum_npa_top (stricter + own)       2.34%      2.22%
 ====================================  =========  =========
 
 The sum's figures are at u_part1 on both rails and come from the spread
-model; the limit is 3%. Revision B's layout shares revision A's grid
-and partition placement, and its own checks of release 1.2 read the
-same cut-pin figures; the spread model was not run on revision B in
-this record.
+model; the limit is 3%. Revision B, run the same way afterwards (its
+top's power run with ``-D variant=b --only power``, its partition's
+``--only ir``, ``make checks-b-check-top-ir``, ``-check-top-ir-spread``
+and ``-check-ir-sum``), reads the same four rows: 1.45%/1.38%,
+1.71%/1.64%, 0.63%/0.58% and 2.34%/2.22%.
 
 The check refuses a sum that only the spread model puts over the limit
 (``tests/cases/top_ir_sum_low.txt`` with the high case as the spread
