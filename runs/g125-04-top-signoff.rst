@@ -75,4 +75,17 @@ drop-maps-g125``).
 4. Release runs
 ===============
 
-See section 5 of this record, written when they ended.
+``signoff run signoff/npa_part_g125.toml --release --out
+build/signoff/npa_part_g125.release``: ``SIGNOFF PASS npa_part_g125: 29
+passed``.
+
+``signoff run signoff/npa_top_g125.toml --release --out
+build/signoff/npa_top_g125.release`` (19 minutes): ``SIGNOFF FAIL
+npa_top_g125 (not signed off): 29 passed; failed: ir``, with the same
+5.3538% VDD and 5.8568% VSS at u_part1's terminal row: a release cannot
+accept the open 'tool:' row, as for the released tops. Every other check
+and bar passes there.
+
+None of these runs is the clean ``make signoff SIGNOFF_RELEASE=1`` and
+``make signoff-g125 SIGNOFF_RELEASE=1`` of one checkout that release
+2.0 needs.
