@@ -509,7 +509,11 @@ package npa_model;
         for (int f = 0; f < FIELDS; f++) begin
           pending_total[c][f] = 0;
           for (int l = 0; l < LANES; l++) begin
-            pending_total[c][f] = pending_total[c][f] + longint'($signed(row[l][c][f]));
+            // Revision B's change 1 keeps L0 an unsigned 32-bit sum
+            if (revision_b && f == 0)
+              pending_total[c][f] = pending_total[c][f] + longint'(row[l][c][f]);
+            else
+              pending_total[c][f] = pending_total[c][f] + longint'($signed(row[l][c][f]));
             row[l][c][f] = '0;
           end
         end
@@ -553,7 +557,10 @@ package npa_model;
         end_solve();
       for (int c = 0; c < CONTEXTS; c++)
         for (int f = 0; f < FIELDS; f++)
-          snapshot[c][f] = wrap(snapshot[c][f] + pending_total[c][f], 42);
+          if (revision_b && f == 0)
+            snapshot[c][f] = (snapshot[c][f] + pending_total[c][f]) & ((longint'(1) <<< 42) - 1);
+          else
+            snapshot[c][f] = wrap(snapshot[c][f] + pending_total[c][f], 42);
       merged++;
       if (merged == int'(sectors_minus_one) + 1) begin
         merged = 0;

@@ -332,6 +332,9 @@ module npa_part_tb;
         low                          = row_value[0][address][f];
         high                         = row_value[1][address][f];
         data[33*f +: 33]             = {low[31], low} + {high[31], high};
+        // Revision B's change 1 keeps L0 an unsigned 32-bit sum
+        if (revision_b && f == 0)
+          data[33*f +: 33]           = {1'b0, low} + {1'b0, high};
         row_value[0][address][f]     = '0;
         row_value[1][address][f]     = '0;
       end
@@ -1132,6 +1135,25 @@ module npa_part_tb;
     read_all(rng.range(0, 2), 2, 0, TAPS_ZERO);
   endtask
 
+  // Zero targets make e equal to the sample. Lane 0 of context 63 climbs
+  // by about 2^18 a counted sample while lane 1 stays at zero, so only one
+  // lane's L0 has its top bit set at the read-back. The signs run + + - -
+  // over the groups, which keeps lane 0's L4 near zero.
+  function automatic sector_record split_sector(bit half, int counted);
+    sector_record sector;
+    bit [39:0]    word;
+    sector        = new();
+    sector.half   = half;
+    sector.target = '0;
+    for (int g = 0; g < FIRST_COUNTED / 4 + counted; g++) begin
+      word = '0;
+      word[10 * (2 * int'(half)) +: 10] = ((g >> 1) & 1) ? 10'h1FF : 10'h200;
+      sector.sample.push_back(word);
+      sector.decided.push_back(4'hF);
+    end
+    return sector;
+  endfunction
+
   // L0 sums at 2^32 - 1, 2^32 and 2^32 + 1 at lane distances 1 to 3
   task automatic run_carry();
     string sums [3] = '{"2^32 - 1", "2^32", "2^32 + 1"};
@@ -1142,6 +1164,13 @@ module npa_part_tb;
     carry_sector(1'b1, 2, 2, '{0, 1});
     carry_sector(1'b0, 3, 0, '{-1, 0});
     carry_sector(1'b1, 3, 1, '{1, -1});
+
+    // one lane's L0 between 2^31 and 2^32, the other's zero
+    drive_sector(split_sector(1'b0, rng.range(8300, 12000)));
+    read_all(rng.range(0, 2), 2, 0, TAPS_ZERO);
+    drive_sector(split_sector(1'b1, rng.range(8300, 12000)));
+    read_all(rng.range(0, 2), 2, 0, TAPS_ZERO);
+
     foreach (boundary_seen[s, d])
       if (!boundary_seen[s][d])
         fail($sformatf("carry intent: no L0 sum of %s at lane distance %0d", sums[s], d + 1));
