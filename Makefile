@@ -23,6 +23,10 @@ TOP_B    := $(BUILD)/npa_top_b
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 CORNERS  := SS TT FF
 
+# Every stage from the clock tree on times shift mode beside func.
+PART_SHIFT_SDC := constraints/npa_part_shift.sdc
+TOP_SHIFT_SDC  := constraints/npa_top_shift.sdc
+
 all: final-part abstract-part final-top
 
 # --------------------------------------------------------------------------
@@ -129,21 +133,21 @@ $(PART)/3_place.odb: $(PART)/3_place.stamp | $(PART)/2_floorplan.odb
 	$(call stage_env,npa_part) FLOW_INPUT=$(PART)/2_floorplan.odb FLOW_OUTPUT=$(PART)/3_place \
 	$(call layout,flow/npa_part/place.tcl,$(PART)/logs/3_place.log)
 
-$(PART)/4_cts.stamp: $(PART)/3_place.stamp flow/npa_part/clock.tcl $(LAYOUT_HOOK) FORCE
+$(PART)/4_cts.stamp: $(PART)/3_place.stamp flow/npa_part/clock.tcl $(PART_SHIFT_SDC) $(LAYOUT_HOOK) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(PART)/4_cts.odb: $(PART)/4_cts.stamp | $(PART)/3_place.odb
 	$(call stage_env,npa_part) FLOW_INPUT=$(PART)/3_place.odb FLOW_OUTPUT=$(PART)/4_cts \
 	$(call layout,flow/npa_part/clock.tcl,$(PART)/logs/4_cts.log)
 
-$(PART)/5_route.stamp: $(PART)/4_cts.stamp flow/npa_part/route.tcl FORCE
+$(PART)/5_route.stamp: $(PART)/4_cts.stamp flow/npa_part/route.tcl $(PART_SHIFT_SDC) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(PART)/5_route.odb: $(PART)/5_route.stamp | $(PART)/4_cts.odb
 	$(call stage_env,npa_part) FLOW_INPUT=$(PART)/4_cts.odb FLOW_OUTPUT=$(PART)/5_route \
 	$(call layout,flow/npa_part/route.tcl,$(PART)/logs/5_route.log)
 
-$(PART)/6_final.stamp: $(PART)/5_route.stamp flow/npa_part/final.tcl FORCE
+$(PART)/6_final.stamp: $(PART)/5_route.stamp flow/npa_part/final.tcl $(PART_SHIFT_SDC) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 # The final stage also writes 6_final.spef and 6_final.sdc.
@@ -217,21 +221,22 @@ $(TOP)/3_place.odb: $(TOP)/3_place.stamp | $(TOP)/2_floorplan.odb
 	$(call stage_env,npa_top) FLOW_INPUT=$(TOP)/2_floorplan.odb FLOW_OUTPUT=$(TOP)/3_place \
 	$(call layout,flow/npa_top/place.tcl,$(TOP)/logs/3_place.log)
 
-$(TOP)/4_cts.stamp: $(TOP)/3_place.stamp flow/npa_top/clock.tcl flow/npa_top/axi_window.tcl $(LAYOUT_HOOK) FORCE
+$(TOP)/4_cts.stamp: $(TOP)/3_place.stamp flow/npa_top/clock.tcl flow/npa_top/axi_window.tcl $(TOP_SHIFT_SDC) \
+                    $(LAYOUT_HOOK) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp | $(TOP)/3_place.odb
 	$(call stage_env,npa_top) FLOW_INPUT=$(TOP)/3_place.odb FLOW_OUTPUT=$(TOP)/4_cts \
 	$(call layout,flow/npa_top/clock.tcl,$(TOP)/logs/4_cts.log)
 
-$(TOP)/5_route.stamp: $(TOP)/4_cts.stamp flow/npa_top/route.tcl flow/npa_top/axi_window.tcl FORCE
+$(TOP)/5_route.stamp: $(TOP)/4_cts.stamp flow/npa_top/route.tcl flow/npa_top/axi_window.tcl $(TOP_SHIFT_SDC) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(TOP)/5_route.odb: $(TOP)/5_route.stamp | $(TOP)/4_cts.odb
 	$(call stage_env,npa_top) FLOW_INPUT=$(TOP)/4_cts.odb FLOW_OUTPUT=$(TOP)/5_route \
 	$(call layout,flow/npa_top/route.tcl,$(TOP)/logs/5_route.log)
 
-$(TOP)/6_final.stamp: $(TOP)/5_route.stamp flow/npa_top/final.tcl FORCE
+$(TOP)/6_final.stamp: $(TOP)/5_route.stamp flow/npa_top/final.tcl $(TOP_SHIFT_SDC) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp | $(TOP)/5_route.odb
@@ -259,7 +264,7 @@ revision-b: final-part-b abstract-part-b final-top-b
 
 ECO_COMMON := flow/eco/common.tcl
 
-$(PART_B)/6_final.stamp: $(PART)/6_final.stamp flow/npa_part/change1.tcl $(ECO_COMMON) FORCE
+$(PART_B)/6_final.stamp: $(PART)/6_final.stamp flow/npa_part/change1.tcl $(ECO_COMMON) $(PART_SHIFT_SDC) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(PART_B)/6_final.odb: $(PART_B)/6_final.stamp | $(PART)/6_final.odb
@@ -288,7 +293,8 @@ $(PART_B)/abstract/npa_part.lef: $(PART_B)/abstract/npa_part_SS.lib
 
 # The top's change runs on revision A's routed top with the changed
 # partition's views.
-$(TOP_B)/6_final.stamp: $(TOP)/6_final.stamp $(PART_B)/abstract.stamp flow/npa_top/change2.tcl $(ECO_COMMON) FORCE
+$(TOP_B)/6_final.stamp: $(TOP)/6_final.stamp $(PART_B)/abstract.stamp flow/npa_top/change2.tcl $(ECO_COMMON) \
+                        $(TOP_SHIFT_SDC) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(TOP_B)/6_final.odb: $(TOP_B)/6_final.stamp | $(TOP)/6_final.odb abstract-part-b
@@ -382,6 +388,18 @@ check: $(PART)/3_place.odb
 # The check must refuse a layout that breaks the floorplan rules.
 check-selftest:
 	! python3 scripts/check_floorplan.py npa_part tests/cases/floorplan_bad.def tests/cases/floorplan_bad.def
+
+# Every stage that times shift mode must be redone when its constraints
+# change. The self-test blanks them from a copy of this file.
+.PHONY: check-stage-inputs check-stage-inputs-selftest
+check-stage-inputs:
+	python3 scripts/check_stage_inputs.py
+
+check-stage-inputs-selftest:
+	@mkdir -p $(BUILD)/stage_inputs
+	sed 's/^PART_SHIFT_SDC := .*/PART_SHIFT_SDC :=/; s/^TOP_SHIFT_SDC  := .*/TOP_SHIFT_SDC  :=/' Makefile \
+	    > $(BUILD)/stage_inputs/Makefile.bad
+	! python3 scripts/check_stage_inputs.py --makefile $(BUILD)/stage_inputs/Makefile.bad
 
 # --------------------------------------------------------------------------
 # Sign-off supply feed points

@@ -74,9 +74,12 @@ $(eval $(call g125_stage,$(G125_PART),npa_part,$(G125_SDC_PART),2_floorplan,1_sy
     $(FLOW_LIB) flow/npa_part/setup.tcl flow/npa_part/scan.tcl flow/grade/npa_part_released.tcl $(LAYOUT_HOOK)))
 $(eval $(call g125_stage,$(G125_PART),npa_part,$(G125_SDC_PART),3_place,2_floorplan,2_floorplan.odb,place.tcl,\
     flow/npa_part/spares.tcl flow/npa_part/stitch.tcl))
-$(eval $(call g125_stage,$(G125_PART),npa_part,$(G125_SDC_PART),4_cts,3_place,3_place.odb,clock.tcl,$(LAYOUT_HOOK)))
-$(eval $(call g125_stage,$(G125_PART),npa_part,$(G125_SDC_PART),5_route,4_cts,4_cts.odb,route.tcl,))
-$(eval $(call g125_stage,$(G125_PART),npa_part,$(G125_SDC_PART),6_final,5_route,5_route.odb,final.tcl,))
+$(eval $(call g125_stage,$(G125_PART),npa_part,$(G125_SDC_PART),4_cts,3_place,3_place.odb,clock.tcl,\
+    $(PART_SHIFT_SDC) $(LAYOUT_HOOK)))
+$(eval $(call g125_stage,$(G125_PART),npa_part,$(G125_SDC_PART),5_route,4_cts,4_cts.odb,route.tcl,\
+    $(PART_SHIFT_SDC)))
+$(eval $(call g125_stage,$(G125_PART),npa_part,$(G125_SDC_PART),6_final,5_route,5_route.odb,final.tcl,\
+    $(PART_SHIFT_SDC)))
 
 $(G125_PART)/6_final.gds: $(G125_PART)/6_final.odb scripts/merge_gds.py
 	$(merge_gds) --def $(G125_PART)/6_final.def --top npa_part --out $@ \
@@ -139,10 +142,11 @@ $(eval $(call g125_stage,$(G125_TOP),npa_top,$(G125_SDC_TOP),2_floorplan,1_synth
 $(eval $(call g125_stage,$(G125_TOP),npa_top,$(G125_SDC_TOP),3_place,2_floorplan,2_floorplan.odb,place.tcl,\
     $(TOP_PLACE_TCL)))
 $(eval $(call g125_stage,$(G125_TOP),npa_top,$(G125_SDC_TOP),4_cts,3_place,3_place.odb,clock.tcl,\
-    flow/npa_top/axi_window.tcl $(G125_PORT_LATENCY) $(LAYOUT_HOOK)))
+    flow/npa_top/axi_window.tcl $(G125_PORT_LATENCY) $(TOP_SHIFT_SDC) $(LAYOUT_HOOK)))
 $(eval $(call g125_stage,$(G125_TOP),npa_top,$(G125_SDC_TOP),5_route,4_cts,4_cts.odb,route.tcl,\
-    flow/npa_top/axi_window.tcl))
-$(eval $(call g125_stage,$(G125_TOP),npa_top,$(G125_SDC_TOP),6_final,5_route,5_route.odb,final.tcl,))
+    flow/npa_top/axi_window.tcl $(TOP_SHIFT_SDC)))
+$(eval $(call g125_stage,$(G125_TOP),npa_top,$(G125_SDC_TOP),6_final,5_route,5_route.odb,final.tcl,\
+    $(TOP_SHIFT_SDC)))
 
 $(G125_TOP)/6_final.gds: $(G125_TOP)/6_final.odb $(G125_PART)/6_final.gds scripts/merge_gds.py
 	$(merge_gds) --def $(G125_TOP)/6_final.def --top npa_top --out $@ \
