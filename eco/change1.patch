@@ -1,5 +1,5 @@
 # ==========================================================================
-# change1.patch: carry out of L0 drops the row update
+# change1.patch: L0 carry drops the row, L0 unsigned to the solver
 # ==========================================================================
 
 --- a/rtl/npa_lane_acc.sv
@@ -27,3 +27,85 @@
      end
    end
  
+--- a/rtl/npa_lane_merge.sv
++++ b/rtl/npa_lane_merge.sv
+@@ -110,7 +110,7 @@
+     end
+   end
+ 
+-  for (genvar f = 0; f < 6; f++) begin : g_field
++  for (genvar f = 1; f < 6; f++) begin : g_field
+     if (LANES == 2) begin : g_two
+       assign field[f] = 33'($signed(value[0][f])) + 33'($signed(value[1][f]));
+     end else begin : g_one
+@@ -118,6 +118,21 @@
+     end
+   end
+ 
++  // Change 1 keeps each lane's L0 an unsigned sum below 2^32, so field 0
++  // of rows 0 to 63 takes both lanes unsigned. Row 64's G0 stays signed.
++  logic [32:0] signed_l0;
++  logic [32:0] unsigned_l0;
++
++  if (LANES == 2) begin : g_two_l0
++    assign signed_l0   = 33'($signed(value[0][0])) + 33'($signed(value[1][0]));
++    assign unsigned_l0 = {1'b0, value[0][0]} + {1'b0, value[1][0]};
++  end else begin : g_one_l0
++    assign signed_l0   = 33'($signed(value[0][0]));
++    assign unsigned_l0 = {1'b0, value[0][0]};
++  end
++
++  assign field[0] = gradient_clear_q ? signed_l0 : unsigned_l0;
++
+   always_ff @(posedge clk) begin
+     rb_data <= field;
+   end
+--- a/rtl/npa_engine_merge.sv
++++ b/rtl/npa_engine_merge.sv
+@@ -163,7 +163,15 @@
+     end
+   end
+ 
+-  assign snap_write_data = {status_q, sum_q};
++  // The row adders sign-extend every field. L0 of rows 0 to 63 is an
++  // unsigned sum under change 1, so its write adds back 2^33 for each
++  // partition whose field 0 has bit 32 set. The partitions' answers stay
++  // in their capture registers until the next row's answer, one step
++  // after the write. Row 64 is never written.
++  logic [8:0] l0_top;
++
++  assign l0_top          = sum_q[41:33] + 9'(part0_q[32]) + 9'(part1_q[32]);
++  assign snap_write_data = {status_q, sum_q[251:42], l0_top, sum_q[32:0]};
+ 
+   // --------------------------------------------------------------------------
+   // Row adders
+--- a/rtl/npa_solver_norm.sv
++++ b/rtl/npa_solver_norm.sv
+@@ -31,7 +31,8 @@
+   logic [4:0]       shift;
+ 
+   // Negation inverts every bit above the lowest one, so the magnitude needs
+-  // only a prefix OR, built in six doubling levels.
++  // only a prefix OR, built in six doubling levels. Change 1 keeps L0 an
++  // unsigned sum, which is its own magnitude.
+   always_comb begin
+     for (int k = 0; k < 5; k++) begin
+       logic [41:0] value;
+@@ -41,7 +42,7 @@
+       for (int span = 1; span < 42; span = 2 * span) begin
+         lower = lower | (lower << span);
+       end
+-      magnitude[k] = value ^ ({42{value[41]}} & lower);
++      magnitude[k] = (k == 0) ? value : value ^ ({42{value[41]}} & lower);
+     end
+   end
+ 
+@@ -66,7 +67,7 @@
+     magnitude_q         <= magnitude;
+     shift_q             <= shift;
+     negative_q          <= {lags_q[209], lags_q[167], lags_q[125], lags_q[83]};
+-    first_lag_invalid_q <= lags_q[41] | (lags_q[41:0] == 42'd0);
++    first_lag_invalid_q <= lags_q[41:0] == 42'd0;
+   end
+ 
+   // --------------------------------------------------------------------------

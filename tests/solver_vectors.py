@@ -54,10 +54,21 @@ def convert_tap(coefficient, revision):
     return value, False
 
 
+def row_value(lags, revision):
+    """The lags as the solver reads them from a snapshot row."""
+    value = [field(lag, LAG_BITS) for lag in lags]
+    value = [lag - (1 << LAG_BITS) if lag > LAG_MAX else lag for lag in value]
+    if revision == "B":
+        # change 1 keeps L0 an unsigned sum
+        value[0] = field(lags[0], LAG_BITS)
+    return value
+
+
 def solve_context(lags, revision="A", energies=None):
     """Return (status, taps) for one row; taps is None for a failed context."""
     if energies is None:
         energies = []
+    lags = row_value(lags, revision)
     if lags[0] <= 0:
         return 1, None
 
@@ -214,6 +225,9 @@ def corner_rows(rng):
     rows.append(("white, one LSB lags", [1 << 30, 1, -1, 1, -1]))
     rows.append(("smallest energy, L0 = 2", [2, 1, 0, 0, 0]))
     rows.append(("smallest energy, L0 = 2, negative lag", [2, -1, 1, -1, 1]))
+    rows.append(("L0 = 2^41", [1 << 41, 1 << 39, -(1 << 38), 1 << 36, 0]))
+    rows.append(("L0 = 2^42 - 1", [(1 << 42) - 1, -(1 << 40), 1 << 39, 0, -(1 << 37)]))
+    rows.append(("L0 above 2^41 after 129 merges", [0x203F7D8A6FC, 1 << 30, -(1 << 29), 1 << 28, 5]))
 
     # No row can fail the energy test (status bit 1). With |num| <= E - 1 and
     # |K| <= 2^22 - 1, T(K num, 22) <= E - 2, so E_m = 2 is the closest case.
