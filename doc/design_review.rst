@@ -225,7 +225,7 @@ it showed so far (specification, section 12).
        ci-05-grade-job): 75 passed, 0 failed in 67 minutes, the grade's
        job 26 of them, against 150 minutes.
    * - G3
-     - Pipeline stages on the read-back and tap paths would spend the 7
+     - Pipeline stages on the read-back and tap paths would spend the 6
        free gap cycles rather than solve cycles.
      - Serious
      - No stage is added: the gap of record g125-01-gap lies inside the

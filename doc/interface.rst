@@ -198,8 +198,8 @@ Register write of a counter and its event      the write clears, the event is lo
 in one cycle
 IRQ_STATUS clearing write and a new event of   the event wins, the bit stays set
 that bit in one cycle
-Gate rises before the channel is ready         sector not accumulated, OVERRUNS and
-                                               interrupt, taps and tables unchanged
+Gate rises after a cycle in which the channel  sector not accumulated, OVERRUNS and
+was not ready                                  interrupt, taps and tables unchanged
 Taps write-out and whitening                   never meet: the write-out starts 16 cycles
                                                after a gate fall, when the lanes are idle,
                                                and ends before the channel is ready
@@ -231,8 +231,9 @@ axi_rst_n      AXI outputs low, no response for the abandoned access. Engine
 =====================
 
 The grade (specification, section 12) has the ports, pin places,
-latencies, protocols and register map of revision B. It adds no
-pipeline stage on any path, so rb_ack stays four cycles after rb_req at
-the partition's ports and the channel is ready 153 cycles after an
-accepted gate fall. Only the clocks change: core_clk 800 ps and axi_clk
-1600 ps, with the port budgets of section 1 kept in picoseconds.
+latencies, protocols and register map of revision B. It adds no pipeline
+stage on any path, so rb_ack stays four cycles after rb_req at the
+partition's ports, and the channel accepts a gate that rises 154 or more
+cycles after an accepted gate fall. Only the clocks change: core_clk 800
+ps and axi_clk 1600 ps, with the port budgets of section 1 kept in
+picoseconds.

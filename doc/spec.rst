@@ -264,16 +264,17 @@ the channel's registers.
 
 A channel is ready when no clear pass, drain, read-back, merge, LMS
 update or coefficient write-out of that channel is running. A sector is
-accepted when the channel is ready in the cycle in which the engine
-sees its gate rise. The engine passes the gate of an accepted sector to
-both partitions and holds it from them for the whole of any other
-sector, which then counts as an overrun (OVERRUNS register, interrupt)
-and is not accumulated. A ready channel accepts a sector whose gate
-rises in any cycle, and after the gate of an accepted sector falls the
-channel is ready again within 160 cycles and never within 100. After a
-core reset the channel is ready within 200 cycles of the release of
-``core_rst_n``, and a gate that is already high when the engine leaves
-reset counts as one overrun. A sector may run for any length.
+accepted when the channel was ready in the cycle before the one in which
+the engine sees its gate rise. The engine passes the gate of an accepted
+sector to both partitions and holds it from them for the whole of any
+other sector, which then counts as an overrun (OVERRUNS register,
+interrupt) and is not accumulated. While the channel stays ready, a gate
+that rises in any cycle is accepted, and after the gate of an accepted
+sector falls the channel is ready again within 160 cycles and never
+within 100. After a core reset the channel is ready within 200 cycles of
+the release of ``core_rst_n``, and a gate that is already high when the
+engine leaves reset counts as one overrun. A sector may run for any
+length.
 
 4.2 Read-back and merge
 -----------------------
@@ -437,9 +438,9 @@ rules are given in the interface, sections 4 and 5.
 The gate must stay low for at least 160 core cycles between sectors.
 That covers the drain, the read-back (about 140 cycles) and the
 write-out (64 cycles) running alongside it. A sector whose gate rises
-before its channel is ready is not accumulated and counts as an
-overrun. Row sums wrap modulo 2^32 in the lanes and 2^42 in the
-snapshot in revision A.
+when its channel was not ready in the cycle before is not accumulated
+and counts as an overrun. Row sums wrap modulo 2^32 in the lanes and
+2^42 in the snapshot in revision A.
 
 8. Memories
 ===========
@@ -780,22 +781,25 @@ remain into the valid registers after change 1 (run part-b-04).
 11.5 Sector gap
 ---------------
 
-The engine's schedule after an accepted gate fall at cycle F is given
-in the following table, from the channel engine's RTL.
+The engine's schedule after an accepted gate fall is given in the
+following table, from the channel engine's RTL. F is the first cycle in
+which the gate is low at the pins.
 
-===================================  ============================
-Event                                Cycle
-===================================  ============================
-read-back request of row r           F + 16 + 2r (r = 0 to 64)
-coefficient write-out, rows 0 to 63  F + 16 to F + 79
-taps writes to the partitions        F + 17 to F + 80
-solver start after the N-th merge    F + 149
-new targets and ch*_tap_update       F + 152
-ready                                F + 153
-===================================  ============================
+=================================================  ============================
+Event                                              Cycle
+=================================================  ============================
+read-back request of row r                         F + 16 + 2r (r = 0 to 64)
+coefficient write-out after a swap, rows 0 to 63   F + 16 to F + 79
+taps writes to the partitions after a swap         F + 17 to F + 80
+solver start after the N-th merge                  F + 149
+new targets and ch*_tap_update                     F + 152
+ready                                              F + 153
+first accepted rise                                F + 154
+=================================================  ============================
 
-The channel is therefore ready 153 cycles after the fall, inside the
-160-cycle minimum gap, and never before cycle 100.
+The channel is therefore ready 153 cycles after the fall and accepts a
+gate that rises 154 or more cycles after it, inside the 160-cycle
+minimum gap. It is never ready before cycle 100.
 
 11.6 Solve time
 ---------------
@@ -998,7 +1002,7 @@ and a lane's lag products (-12.0 ps). None is in the accumulate loop or
 on a wire across the strip. A new placement and routing at 800 ps closed
 them all (record g125-02-layouts), so the grade makes no RTL change: no
 pipeline stage is added, the read-back and tgt_tap paths keep their
-latencies (0 of the 7 free gap cycles spent), the channel is ready at
+latencies (none of the 6 free gap cycles spent), the channel is ready at
 F + 153 as in section 11.5, and no port's latency or protocol changes
 (the interface notes hold for the grade as written). The solve still
 takes 2,541 cycles.
