@@ -262,19 +262,21 @@ the channel's registers.
 4.1 Sector acceptance
 ---------------------
 
-A channel is ready when no clear pass, drain, read-back, merge, LMS
-update or coefficient write-out of that channel is running. A sector is
-accepted when the channel was ready in the cycle before the one in which
-the engine sees its gate rise. The engine passes the gate of an accepted
-sector to both partitions and holds it from them for the whole of any
-other sector, which then counts as an overrun (OVERRUNS register,
-interrupt) and is not accumulated. While the channel stays ready, a gate
-that rises in any cycle is accepted, and after the gate of an accepted
-sector falls the channel is ready again within 160 cycles and never
-within 100. After a core reset the channel is ready within 200 cycles of
-the release of ``core_rst_n``, and a gate that is already high when the
-engine leaves reset counts as one overrun. A sector may run for any
-length.
+A channel is ready when no accepted sector, clear pass, drain,
+read-back, merge, LMS update or coefficient write-out of that channel is
+running. STATUS bit 0 reads this state, so it is 0 from the cycle after
+an accepted rise to cycle F + 152 of that sector's fall (section 11.5),
+and an overrun sector does not change it. A sector is accepted when the
+channel was ready in the cycle before the one in which the engine sees
+its gate rise. The engine passes the gate of an accepted sector to both
+partitions and holds it from them for the whole of any other sector,
+which then counts as an overrun (OVERRUNS register, interrupt) and is
+not accumulated. While the channel stays ready, a gate that rises in any
+cycle is accepted, and after the gate of an accepted sector falls the
+channel is ready again within 160 cycles and never within 100. After a
+core reset the channel is ready within 200 cycles of the release of
+``core_rst_n``, and a gate that is already high when the engine leaves
+reset counts as one overrun. A sector may run for any length.
 
 4.2 Read-back and merge
 -----------------------
