@@ -122,12 +122,14 @@ clear pass writes them.
 Addresses are byte addresses of 32-bit words. Bits 15:14 select the
 block: 0 common, 1 ch0, 2 ch1. Within a channel, offsets 0x0000 to
 0x00FF hold registers, 0x0800 to 0x0BFF the coefficient window and
-0x1000 to 0x17FF the snapshot window. A read of an address outside the
-map returns SLVERR and zero data, and a write there returns SLVERR and
+0x1000 to 0x17FF the snapshot window. Offsets that the register tables
+do not list, 0x0034 to 0x00FC of a channel and 0x000C to 0x3FFC of the
+common block, are outside the map. A read of an address outside the map
+returns SLVERR and zero data, and a write there returns SLVERR and
 changes nothing. A write to a window or to a read-only register returns
-OKAY and changes nothing. Writes honour ``s_axi_wstrb`` byte by byte, except
-that any write to a counter clears it whatever its strobes. Address bits
-1:0 are ignored.
+OKAY and changes nothing. Writes honour ``s_axi_wstrb`` byte by byte,
+except that any write to a counter clears it whatever its strobes.
+Address bits 1:0 are ignored.
 
 The common registers are listed in the following table.
 
@@ -140,6 +142,9 @@ Offset   Name          Type  Reset   Fields
 0x0008   IRQ_ENABLE    RW    0       enables for the bits of IRQ_STATUS
 =======  ============  ====  ======  =====================================================
 
+Each bit of IRQ_STATUS is set by its event whether or not it is enabled.
+IRQ_ENABLE gates only ``irq``.
+
 The channel registers are listed in the following table, as offsets
 from the channel's base (0x4000 for ch0, 0x8000 for ch1).
 
@@ -148,8 +153,9 @@ Offset   Name          Type  Reset   Fields
 =======  ============  ====  ======  =====================================================
 0x0000   CTRL          RW    0       0 LMS enable, 12:8 LMS step s
 0x0004   SECTORS       RW    0       7:0 programmed count N minus one
-0x0008   STATUS        RO    -       0 ready, 1 solver running, 2 write-out due,
-                                     3 active bank, 23:16 merged sectors
+0x0008   STATUS        RO    -       0 ready, 1 solver running, 2 write-out due (from
+                                     the end of a solve to the gate fall that swaps
+                                     the banks), 3 active bank, 23:16 merged sectors
 0x000C   OVERRUNS      RW    0       15:0 rejected sectors, saturating; any write clears
 0x0010   SKIPPED       RW    0       15:0 sectors read back during a solve, saturating;
                                      any write clears
@@ -164,8 +170,9 @@ Offset   Name          Type  Reset   Fields
 0x0030   TAP4          RW    0       9:0 g(4)
 =======  ============  ====  ======  =====================================================
 
-Reads of the 10-bit tap registers return the value sign-extended to 32
-bits. The coefficient window holds word w (0 to 255) at offset
+Bits that the tables do not list read as zero and ignore writes, except
+that a read of a tap register returns its 10-bit value sign-extended to
+32 bits. The coefficient window holds word w (0 to 255) at offset
 0x0800 + 4w: row w >> 1 of the 128 x 64 table (bank in bit 6 of the
 row), bits 31:0 for even w and 63:32 for odd w. The snapshot window
 holds word w (0 to 511) at offset 0x1000 + 4w: row w >> 3, bits
@@ -178,8 +185,11 @@ L2, L1, L0}, with each field 42 bits and L0 in bits 41:0.
 The front end serves one access at a time, in the order of its address
 handshakes. It raises ``s_axi_awready`` and ``s_axi_wready`` together,
 in the cycle after both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high
-while it is idle. When a write and a read are both waiting at an idle
-front end, the write goes first, so the read returns the written value.
+while it is idle. A write waits at the front end only once both its
+address and its data are valid, so a read beside a write that has only
+one of them is served first. When a write and a read are both waiting at
+an idle front end, the write goes first, so the read returns the written
+value.
 
 The outcome where two requests meet on one address or resource is
 given in the following table.
@@ -188,10 +198,15 @@ given in the following table.
 Requests                                       Outcome
 =============================================  ==============================================
 AXI write and read of one register             write first, read returns the new value
-AXI access and merge on the snapshot           merge first, the access waits
-AXI access and solver on the snapshot or       solver first, the access waits until the
+AXI read and merge on the snapshot             merge first: the merge owns the snapshot
+                                               from F + 2 to F + 152 of a merged sector's
+                                               fall (specification, section 11.5), and a
+                                               read in that time waits and returns the
+                                               merged row. When the merge starts a solve,
+                                               the read also waits for it (next row)
+AXI read and solver on the snapshot or         solver first, the read waits until the
 coefficient table                              solve ends (up to 6,000 cycles)
-AXI access and write-out on the coefficient    write-out first, the access waits
+AXI read and write-out on the coefficient      write-out first, the read waits
 table
 Register write and LMS update of one tap       register write wins for that tap
 Register write of a counter and its event      the write clears, the event is lost
@@ -203,7 +218,8 @@ was not ready                                  interrupt, taps and tables unchan
 Taps write-out and whitening                   never meet: the write-out starts 16 cycles
                                                after a gate fall, when the lanes are idle,
                                                and ends before the channel is ready
-Solve end and gate fall in one cycle           the swap waits for the next gate fall
+Solve end in cycle F + 1 of an accepted gate   the sector is skipped, not merged, and the
+fall (specification, section 11.5)             swap waits for the next gate fall
 AXI reset with an access outstanding           access abandoned, ready outputs low until
                                                the core side is idle
 Core reset with an access outstanding          access completes with SLVERR
@@ -223,8 +239,9 @@ core_rst_n     ch*_coef_valid, ch*_tap_update and irq low; ch*_tap_target zero.
                of zero during the clear pass. Sectors rejected until ready. AXI
                ready outputs low until both clear passes end; a waiting access
                ends with SLVERR. Registers return to reset values.
-axi_rst_n      AXI outputs low, no response for the abandoned access. Engine
-               registers, tables, sectors and ch* outputs are not affected.
+axi_rst_n      AXI outputs and irq low while it is asserted, no response for the
+               abandoned access. Engine registers, tables, sectors and ch*
+               outputs are not affected.
 =============  ===================================================================
 
 7. The 1.25 GHz grade

@@ -287,14 +287,16 @@ partitions' fields, sign-extended to 42 bits, into snapshot row r,
 modulo 2^42. The snapshot is single-ported, so the merge takes two
 cycles a row. The status field of the row is kept.
 
-Whether a sector is merged is decided in the cycle in which the engine
-sees its gate fall. When the solver owns the snapshot then (a solve that
+Whether a sector is merged is decided in cycle F + 1 of its fall
+(section 11.5). When the solver owns the snapshot then (a solve that
 ends in that same cycle still owns it), the rows are read back and
 cleared but not merged, and the SKIPPED register counts the sector.
-Otherwise the merged counter counts it, and when the counter reaches
-the programmed count N (1 to 256) or more, the merge's last row starts
-the solver and the counter returns to zero. SAMPLES and the LMS update
-take every accepted sector, merged or skipped.
+Otherwise the merged counter counts the sector and is compared with N at
+F + 148, as the merge writes its last row, so a SECTORS write that lands
+before then counts for that merge. When the counter reaches the
+programmed count N (1 to 256) or more, the solver starts and the counter
+returns to zero. SAMPLES and the LMS update take every accepted sector,
+merged or skipped.
 
 Row 64 adds the partitions' sample counts into the SAMPLES register and
 gives the LMS update its gradients.
@@ -358,10 +360,11 @@ write-out runs alongside the read-back and ends within the gap.
 
 A register read or write of a channel completes in a few cycles. A read
 of the snapshot window waits while the merge or the solver owns the
-snapshot, and a read of the coefficient window waits while the solver
-or the write-out owns the table. The windows are read-only. SOLVE_CYCLES
-counts from the cycle in which the solver starts to the cycle in which
-it ends.
+snapshot, and a read of the coefficient window waits while the solver or
+the write-out owns the table. The windows are read-only. SOLVE_CYCLES
+counts the cycles in which STATUS bit 1 (solver running) is set, from
+the cycle after the solver's start to the cycle in which it ends, and so
+reads 2,542 for the 2,541-cycle solve of section 11.6.
 
 5. Solver arithmetic
 ====================
