@@ -19,9 +19,28 @@ supply straps and its views. The views of ``npa_part`` are handed off
 as well, because the top's netlist instantiates the partition and
 cannot be timed or compared without them.
 
-The figures below come from the routed layouts of runs part-28
-(partition) and top-14 (top) and from the sign-off runs signoff-part-03
-and signoff-top-02. Neither level is signed off yet (section 11).
+This datasheet describes release 1.2. Its layouts are those of runs
+part-30 and top-20 for revision A, and part-b-04 and top-b-04 for
+revision B, the metal-only stepping of revision A that is built from
+them (section 10). Its sign-off run is record signoff-all-04, made from
+a clean checkout of commit 002dee3, which built both revisions from
+synthesis to the same routed layouts and ran a whole and a release run
+of each configuration. The verdicts are given in the following table.
+
+==============  ==================================  ==================================
+Configuration   Whole run                           Release run
+==============  ==================================  ==================================
+npa_part-a      SIGNOFF PASS, 28 passed             SIGNOFF PASS, 29 passed
+npa_top-a       SIGNOFF OPEN, 28 passed, drop open  SIGNOFF FAIL, 29 passed, drop failed
+npa_part-b      SIGNOFF PASS, 29 passed             SIGNOFF PASS, 30 passed
+npa_top-b       SIGNOFF OPEN, 29 passed, drop open  SIGNOFF FAIL, 30 passed, drop failed
+==============  ==================================  ==================================
+
+Both partitions are signed off. The top passes every check of the
+sign-off command but the static drop at both revisions, and is not
+signed off. The command's drop check of the top misreads the layout,
+and the project's own drop checks stand in for it (sections 7 and 11).
+The skew between talking flops at the top is a listed miss (section 4).
 
 2. Outline and layers
 =====================
@@ -49,12 +68,13 @@ bumps above M9.
 3. Pins
 =======
 
-Pins are assigned by interface: detector inputs and coefficient writes
-on the north edge, target taps on the south edge, and AXI4-Lite,
-``irq``, scan, test, clocks and resets on the west edge. North and south
-pins are on M7, west pins on M6. Places are pin centres in um from the
-die's lower left corner, as routed in run top-14. The hand-off LEF is
-written from the same database and holds the same shapes. The function
+Pins are assigned by interface: detector inputs, coefficient writes and
+``core_clk`` on the north edge, target taps on the south edge, and
+AXI4-Lite, ``irq``, scan, test, ``axi_clk`` and resets on the west edge.
+North and south pins are on M7, west pins on M6. Places are pin centres
+in um from the die's lower left corner, as routed in run top-20.
+Revision B has the same pins. The hand-off LEF is written from the
+routed database and holds the same shapes. The function
 of each port is given in the interface, section 1.
 
 3.1 Detector interface
@@ -84,16 +104,16 @@ east end. They are listed in the following table.
 ==================  ===  =====  =====  ======================
 Port                Dir  Width  Edge   x (um)
 ==================  ===  =====  =====  ======================
-ch0_coef_valid      out  1      north  172.304
-ch0_coef_addr       out  6      north  167.056 to 172.688
-ch0_coef_data       out  64     north  164.112 to 173.072
-ch1_coef_valid      out  1      north  545.296
-ch1_coef_addr       out  6      north  545.680 to 548.496
-ch1_coef_data       out  64     north  545.808 to 554.512
-ch0_tap_target      out  50     south  166.800 to 174.480
-ch0_tap_update      out  1      south  167.312
-ch1_tap_target      out  50     south  543.760 to 551.440
-ch1_tap_update      out  1      south  551.952
+ch0_coef_valid      out  1      north  170.384
+ch0_coef_addr       out  6      north  164.880 to 170.896
+ch0_coef_data       out  64     north  161.936 to 170.768
+ch1_coef_valid      out  1      north  544.528
+ch1_coef_addr       out  6      north  544.656 to 547.216
+ch1_coef_data       out  64     north  544.272 to 553.872
+ch0_tap_target      out  50     south  166.160 to 174.480
+ch0_tap_update      out  1      south  166.288
+ch1_tap_target      out  50     south  543.376 to 550.928
+ch1_tap_update      out  1      south  553.360
 ==================  ===  =====  =====  ======================
 
 3.3 AXI4-Lite interface
@@ -105,24 +125,24 @@ the following table.
 ==================  ===  =====  =====  ======================
 Port                Dir  Width  Edge   y (um)
 ==================  ===  =====  =====  ======================
-s_axi_awaddr        in   16     west   58.896 to 116.112
-s_axi_awvalid       in   1      west   55.824
-s_axi_awready       out  1      west   55.568
+s_axi_awaddr        in   16     west   58.640 to 116.112
+s_axi_awvalid       in   1      west   56.336
+s_axi_awready       out  1      west   53.904
 s_axi_wdata         in   32     west   1.680 to 115.856
-s_axi_wstrb         in   4      west   1.424 to 60.432
-s_axi_wvalid        in   1      west   56.976
-s_axi_wready        out  1      west   54.544
-s_axi_bresp         out  2      west   58.256 to 63.632
-s_axi_bvalid        out  1      west   57.104
+s_axi_wstrb         in   4      west   1.424 to 60.304
+s_axi_wvalid        in   1      west   54.160
+s_axi_wready        out  1      west   55.056
+s_axi_bresp         out  2      west   53.264 to 57.872
+s_axi_bvalid        out  1      west   56.208
 s_axi_bready        in   1      west   57.360
-s_axi_araddr        in   16     west   59.024 to 116.368
-s_axi_arvalid       in   1      west   57.232
-s_axi_arready       out  1      west   56.080
-s_axi_rdata         out  32     west   51.344 to 56.848
-s_axi_rresp         out  2      west   54.416 to 57.488
-s_axi_rvalid        out  1      west   55.952
-s_axi_rready        in   1      west   56.208
-irq                 out  1      west   58.768
+s_axi_araddr        in   16     west   58.768 to 116.368
+s_axi_arvalid       in   1      west   55.568
+s_axi_arready       out  1      west   56.848
+s_axi_rdata         out  32     west   50.192 to 56.720
+s_axi_rresp         out  2      west   57.616 to 63.120
+s_axi_rvalid        out  1      west   55.824
+s_axi_rready        in   1      west   56.976
+irq                 out  1      west   58.512
 ==================  ===  =====  =====  ======================
 
 3.4 Resets and test
@@ -136,37 +156,29 @@ Port                Dir  Width  Edge   y (um)
 ==================  ===  =====  =====  ======================
 core_rst_n          in   1      west   52.368
 axi_rst_n           in   1      west   52.624
-test_mode           in   1      west   52.496
-scan_en             in   1      west   63.888
-scan_in             in   19     west   1.040 to 51.216
-scan_out            out  19     west   40.464 to 63.504
+test_mode           in   1      west   52.112
+scan_en             in   1      west   63.248
+scan_in             in   19     west   1.040 to 51.088
+scan_out            out  19     west   40.464 to 62.992
 ==================  ===  =====  =====  ======================
 
 4. Clocks
 =========
 
-.. Places and tree figures of the routed top (run top-17).
-
-.. |core_clk pin| replace:: north edge, x = 358.288 um, M7
-.. |axi_clk pin| replace:: west edge, y = 53.520 um, M6
-.. |core_clk tree| replace:: 401 to 470 ps of insertion at its own registers
-.. |axi_clk tree| replace:: 457 to 459 ps of insertion
-
 Both clocks enter as pins, and the SoC's clock controller makes
 ``axi_clk`` by dividing ``core_clk`` by two. Every path between the two
 clocks is timed as synchronous, so no crossing inside the block has a
 synchronizer, and the phase of the two clocks at the pins is a
-requirement on the SoC. The clock pins' places are read from the routed
-top's DEF (``build/npa_top/6_final.def``) and are given in the following
-table.
+requirement on the SoC. The clock pins' places, as routed in run
+top-20, are given in the following table.
 
-=========  ====================  ===========  ===========  ==========================
-Pin        Place                 Mode func    Mode shift   Drives
-=========  ====================  ===========  ===========  ==========================
-core_clk   |core_clk pin|        847.4 ps     10 ns        partitions, channel
-                                                           engines, register bus
-axi_clk    |axi_clk pin|         1694.8 ps    10 ns        AXI4-Lite front end only
-=========  ====================  ===========  ===========  ==========================
+=========  =========================  ===========  ===========  ==========================
+Pin        Place                      Mode func    Mode shift   Drives
+=========  =========================  ===========  ===========  ==========================
+core_clk   north, x = 358.288 um, M7  847.4 ps     10 ns        partitions, channel
+                                                                engines, register bus
+axi_clk    west, y = 53.520 um, M6    1694.8 ps    10 ns        AXI4-Lite front end only
+=========  =========================  ===========  ===========  ==========================
 
 At the two pins the rising edge of ``axi_clk`` must lie between 20 ps
 before and 60 ps after the coincident rising edge of ``core_clk``, in
@@ -176,13 +188,20 @@ balanced to the pins themselves. The constraints state the window as a
 source latency of -20 ps (early) and +60 ps (late) on ``axi_clk``.
 Uncertainty is 25 ps for setup and 8 ps for hold on both clocks.
 
-Each clock has its own tree inside the block. At SS, after the tree
-stage, ``core_clk`` has |core_clk tree| and ``axi_clk`` has
-|axi_clk tree| (own check on run top-17). The Liberty views carry these
-latencies, and the SoC's tree must balance them. The latency that two
-talking registers do not share is at most 362.4 ps and the skew between
-talking flops 40.6 ps, within the limits of the specification, section
-11.8 (400 ps and 42.4 ps).
+Each clock has its own tree inside the block. The Liberty views carry
+the latency of each tree from the routed layout, and the SoC's tree must
+balance them. No run records the insertion delays of the released
+trees, so the views are their only source.
+
+On the released top the latency that two talking registers do not share
+is 381.1 ps, within the 400 ps of the specification, section 11.8. The
+skew between talking flops of ``core_clk`` is 43.0 ps against the
+specification's 42.4 ps, a listed miss (own check ``pairs_npa_top``,
+record signoff-all-04). Its worst pair runs from
+``u_eng1.u_merge.part0_q[146]`` into ``u_eng1.u_merge.sum_q[205]``,
+registers on the two halves of the tree's root (record
+top-06-skew-branch), so it lies wholly inside the block. The pairs of
+``axi_clk`` pass.
 
 5. Resets and modes
 ===================
@@ -209,10 +228,10 @@ core_rst_n      ``ch*_coef_valid``, ``ch*_tap_update`` and ``irq`` low and
                 before then is counted as an overrun and not accumulated. The AXI
                 ready outputs stay low until both clear passes end, and an access
                 that was waiting on the core side completes with SLVERR.
-axi_rst_n       The AXI outputs go low and the access in flight is abandoned
-                without a response. The ready outputs stay low until the core side
-                has no access outstanding. The channel engines keep adapting, and
-                the ``ch*`` pins are not affected.
+axi_rst_n       The AXI outputs and ``irq`` go low and the access in flight is
+                abandoned without a response. The ready outputs stay low until the
+                core side has no access outstanding. The channel engines keep
+                adapting, and the ``ch*`` pins are not affected.
 ==============  ======================================================================
 
 The block has two modes. In func, ``scan_en`` and ``test_mode`` must
@@ -289,19 +308,22 @@ pads a rail                28
 =========================  ================================================================
 
 The share of each level and the drop at each level's sustained power
-are given in the following table.
+are given in the following table, the same for both revisions. The
+sign-off command's own top figure is not used (section 11). Two own
+checks stand in at the top: one joins each partition at every via stack
+of its grid, which can read low because it ties the stacks together, and
+one in the router's solver spreads each partition's current along its
+pin straps. The drop over both levels takes the stricter of the two at
+each partition and rail and adds the partition's own drop.
 
-============  ===========================  ======  =======  ============  ============  ========================
-Level         Fed at                       Share   Share    Measured VDD  Measured VSS  Run
-============  ===========================  ======  =======  ============  ============  ========================
-``npa_part``  via stacks under M8 straps   1.0%    6.3 mV   0.63%         0.58%         signoff-all-02
-``npa_top``   the bumps above              2.0%    12.6 mV  1.45%         1.38%         own check, top-07-drop-cause
-both          the bumps, at a partition    3.0%    18.9 mV  1.64%         1.30%         own check, top-07-drop-cause
-============  ===========================  ======  =======  ============  ============  ========================
-
-The sign-off command's own top figure draws each partition's whole
-current from one row across the middle of its pin straps and is not
-used (section 11).
+==============================  ==========================  ======  =======  =====  =====  ======================
+Level                           Fed at                      Share   Share    VDD    VSS    Run
+==============================  ==========================  ======  =======  =====  =====  ======================
+``npa_part``                    via stacks under M8 straps  1.0%    6.3 mV   0.63%  0.58%  signoff-all-02
+``npa_top``, stacks joined      the bumps above             2.0%    12.6 mV  1.45%  1.38%  top-07-drop-cause
+``npa_top``, router's solver    the bumps above             2.0%    12.6 mV  1.71%  1.64%  g125-03-skew-and-drop
+both, the stricter top model    the bumps, at u_part1       3.0%    18.9 mV  2.34%  2.22%  g125-03-skew-and-drop
+==============================  ==========================  ======  =======  =====  =====  ======================
 
 8. Power
 ========
@@ -359,10 +381,10 @@ clock arrival lies nearest the mean at all three corners
 (``-reference_pin``). The driving cells are written without a library
 name, so that the file serves at any corner, and make refuses a written
 SDC that sources a file or calls the sign-off procedures. Read alone
-with the hand-off netlist and SPEF, the written SDC gives the same worst
-setup slack at SS and hold slack at FF as the project's constraints
-(+31.5 ps and +8.8 ps for the partition, +21.5 ps and +10.3 ps for the
-top).
+with the hand-off netlist and SPEF, the written SDC gave the same worst
+setup slack at SS and hold slack at FF as the project's constraints on
+the layouts of runs part-28 and top-14. That comparison has not been
+repeated on the released layouts.
 
 Note these limits of the views:
 
@@ -375,9 +397,11 @@ Note these limits of the views:
 * The netlist's fill and tap cells have no Liberty. A timing tool that
   reads the netlist without LEF reports them as empty boxes.
 
-``make handoff-A`` ran on copies of the routed layouts of runs part-28
-and top-14 in about a minute with four threads. Revision B has not been
-built.
+The views of release 1.2 come from the layouts of runs part-30 and
+top-20 (revision A) and part-b-04 and top-b-04 (revision B). The release
+run signoff-all-04 built both revisions from synthesis to routed DEFs
+that are byte-identical to those runs', and ``make handoff`` writes
+their views. CI builds the views of both revisions on every landing.
 
 10. Revisions A and B
 =====================
@@ -411,35 +435,37 @@ carried.
 11. Open items
 ==============
 
-The items that the sign-off runs and the own checks leave open are
-listed in the following table, each with its figure.
+The items that release 1.2's sign-off run (signoff-all-04) and the own
+checks leave open are listed in the following table, each with its
+figure.
 
 ===========================  ====================================================================
 Item                         State
 ===========================  ====================================================================
-``npa_top-a:ir``,            'tool:' rows. The command's drop solver joins each partition's
-``npa_top-b:ir``             supply terminal to one node of each of its 54 pin straps, all in
-                             the row through the middle of the partition, so half of its
-                             138.7 mA crosses one row of stacks and the command reads 5.07%
-                             VDD and 5.54% VSS (signoff-top-a-04, record top-07-drop-cause).
-                             The own check reads the same layout, resistances, feeds and power
-                             run in the same solver with the partition's pins cut at its
-                             stacks: 1.45% VDD and 1.38% VSS against the top's 2.0%, and
-                             1.64% and 1.30% over both levels against 3% (top-07-drop-cause).
-                             With the pins uncut it reads 5.33% and 5.54%.
-partition mutants at         closed in release 1.1: the partition's own bench is its main
-a release                    bench and catches 27 of 30 mutants (90%), 19 of 20 control ones
-                             (95%), against the release bar of 85% (signoff-all-02)
+``npa_top-a:ir``,            'tool:' rows, which a release run cannot accept, so the tops'
+``npa_top-b:ir``             release runs fail on this check alone. The command's drop solver
+                             joins each partition's supply terminal to one node of each of its
+                             54 pin straps, all in the row through the middle of the
+                             partition, so half of its 138.7 mA crosses one row of stacks and
+                             the command reads 5.07% VDD and 5.54% VSS (signoff-all-04, record
+                             top-07-drop-cause). The own checks read the same layout,
+                             resistances, feeds and power run: 1.45% VDD and 1.38% VSS with
+                             the partition joined at its stacks (top-07-drop-cause), 1.71% and
+                             1.64% in the router's solver against the top's 2.0%, and 2.34%
+                             and 2.22% over both levels against 3% (g125-03-skew-and-drop).
 skew between talking flops   43.0 ps against 42.4 ps at the top (listed miss
-                             ``pairs_npa_top``); 45.4 ps on a second placement and 49.9 ps on
-                             top-16 (top-06-skew-branch, signoff-all-02)
+                             ``pairs_npa_top``, signoff-all-04), set by the tree builder's
+                             spread between the two halves of the root. Three clock branches
+                             for the engines' port registers and two settings of the builder
+                             did not bring it under the limit (top-06-skew-branch).
 drop stand-in on VDD         with the pins uncut the own check reads up to 3.0 mV more than the
                              command over the partitions' middle (33.6 against 31.9 mV at
-                             u_part1) and within 0.12 mV of it on VSS; the cause is not found,
-                             and the difference is on the strict side (top-07-drop-cause)
+                             u_part1) and within 0.12 mV of it on VSS. The cause is not found,
+                             and the difference is on the strict side (top-07-drop-cause).
 equivalence of revision B    the proof of revision B's partition netlist ends with no answer
-                             in about one run of six on the same inputs; the job runs again,
-                             up to three times (ci-02-equivalence-no-answer)
-DRC windows                  the command's DRC samples windows of the layout: 36 of 108 in the
-                             partition and 171 of 852 in the top (signoff-all-02)
+                             in about one run of six on the same inputs, and the job runs
+                             again, up to three times (ci-02-equivalence-no-answer)
+DRC windows                  the command's DRC samples windows of the layout, 36 of 108 in
+                             the partition and 171 of 852 in the top, and the rest of each
+                             layout is not checked by it (signoff-all-03, signoff-all-04)
 ===========================  ====================================================================
