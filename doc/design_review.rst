@@ -69,7 +69,8 @@ runs are named as in the test plan of the testbench.
        in the 24-bit mantissa and gives a wrong coefficient.
      - Serious
      - Normalize by the largest of abs(L0) to abs(L4) with a guard bit;
-       L0 not positive keeps the previous taps (section 5.1).
+       L0 not positive (zero in revision B) keeps the previous taps
+       (section 5.1).
      - Bench run solver: contexts with L1 = 1.5 L0 and with L0 = 0.
    * - R6
      - The divider's clock-to-output makes axi_clk late at the ports, so

@@ -415,8 +415,10 @@ The differences are given in the following table.
 =======================  ========================================  ============================================
 Item                     Revision A                                Revision B
 =======================  ========================================  ============================================
-change 1 (``npa_part``)  row sums wrap modulo 2^32                 a sample whose L0 sum would carry out of 32
-                                                                   bits leaves its row unchanged
+change 1 (``npa_part``,  row sums wrap modulo 2^32, and L0 is      a sample whose L0 sum would carry out of 32
+``npa_top``)             read back, merged and solved as two's     bits leaves its row unchanged, and L0 is
+                         complement                                read back, merged and solved as an unsigned
+                                                                   sum
 change 2 (``npa_top``)   taps truncated toward zero in the         taps rounded to nearest, ties away from
                          conversion to Q1.14                       zero
 routed layouts           ``build/npa_part``, ``build/npa_top``     ``build/npa_part_b``, ``build/npa_top_b``
@@ -430,7 +432,7 @@ LEF is therefore the same, while the GDS, netlist, SPEF, Liberty and SDC
 of each revision are its own. At the pins, revision B changes only the
 values: the taps on ``ch*_coef_data`` and in the coefficient window are
 rounded, and the snapshot window leaves out the samples whose L0 sum
-carried.
+carried and holds L0 as an unsigned sum.
 
 11. Open items
 ==============

@@ -90,7 +90,9 @@ rb_data        out  198    six 33-bit fields, field f in bits 33f+32:33f
 =================
 
 The fields of ``rb_data`` are given in the following table. Each field
-is the two's complement sum of the two lanes' 32-bit values.
+is the two's complement sum of the two lanes' 32-bit values, except
+field 0 of rows 0 to 63 in revision B, which is the unsigned sum of the
+two lanes' L0.
 
 =====  =============  ================================
 Field  Row 0 to 63    Row 64
@@ -177,7 +179,8 @@ that a read of a tap register returns its 10-bit value sign-extended to
 row), bits 31:0 for even w and 63:32 for odd w. The snapshot window
 holds word w (0 to 511) at offset 0x1000 + 4w: row w >> 3, bits
 32(w & 7) + 31 to 32(w & 7) of the 256-bit row {status[3:0], M, L4, L3,
-L2, L1, L0}, with each field 42 bits and L0 in bits 41:0.
+L2, L1, L0}, with each field 42 bits and L0 in bits 41:0. Every field
+is two's complement, except L0 in revision B, which is unsigned.
 
 5. Ordering rules
 =================

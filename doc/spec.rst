@@ -187,9 +187,10 @@ context row          L_k += P_k(n) (k = 0..4), M += e(n), modulo 2^32, at row c(
 sat12 and sat16 clamp to the signed range of their width. g(k) are the
 target taps (10-bit signed) that the partition captured at the sector
 start from ``tgt_tap``. p(c,k) are the predictor taps of context c
-(16-bit signed, Q1.14), read from the lane's taps SRAM. All six row
-fields and the five gradients are two's complement and wrap in
-revision A.
+(16-bit signed, Q1.14), read from the lane's taps SRAM. L1 to L4, M and
+the five gradients are two's complement and wrap modulo 2^32 in both
+revisions. L0 wraps in revision A, while in revision B change 1 keeps it
+an unsigned sum below 2^32 (section 10).
 
 3.2 Sector start
 ----------------
@@ -246,7 +247,8 @@ pipeline. Taps SRAM writes happen only while the lane is idle (section
 While its gate is low and its lanes are drained, a partition answers
 read-back requests. Row r (0 to 63) returns, for each of the six fields,
 the sum of its two lanes' values, each sign-extended to 33 bits, and
-writes zero to that row in both lanes. Row 64 returns the five
+writes zero to that row in both lanes. In revision B, field 0 of these
+rows is the unsigned sum of the two lanes' L0. Row 64 returns the five
 gradients summed over the two lanes and the lanes' sample count, and
 clears them. Rows 65 to 127 return zero and change nothing. The layout
 of ``rb_data`` is given in the interface, section 3.
@@ -284,8 +286,10 @@ reset counts as one overrun. A sector may run for any length.
 Sixteen cycles after an accepted sector's gate falls the engine reads
 rows 0 to 63 of both partitions, then row 64. For row r it adds the two
 partitions' fields, sign-extended to 42 bits, into snapshot row r,
-modulo 2^42. The snapshot is single-ported, so the merge takes two
-cycles a row. The status field of the row is kept.
+modulo 2^42. In revision B, field 0 of rows 0 to 63 is zero-extended
+instead, so the snapshot holds L0 as an unsigned sum. The snapshot is
+single-ported, so the merge takes two cycles a row. The status field of
+the row is kept.
 
 Whether a sector is merged is decided in cycle F + 1 of its fall
 (section 11.5). When the solver owns the snapshot then (a solve that
@@ -335,7 +339,8 @@ bits are zero for a context that solved without saturation.
 ====  ==========================================================
 Bit   Meaning
 ====  ==========================================================
-0     L0 not positive, or zero after the block normalization
+0     L0 not positive (revision A) or zero (revision B), or zero after
+      the block normalization
 1     reserved, always 0 (section 5.4)
 2     reflection coefficient of magnitude one or more
 3     a tap saturated in the conversion to Q1.14
@@ -372,14 +377,17 @@ reads 2,542 for the 2,541-cycle solve of section 11.6.
 5.1 Block normalization
 -----------------------
 
-L0 to L4 of the row are taken as 42-bit two's complement. If L0 is not
-positive the context fails with status bit 0. Otherwise let m be the
-largest of |L0| to |L4|, nb its bit length, and r = max(0, nb - 22).
-Each lag becomes R_k = sign(L_k) (|L_k| >> r), a 24-bit sign-magnitude
-value with a magnitude below 2^22, so one guard bit is left for lag
-sums that exceed L0. If R_0 is zero the context fails with status
-bit 0. The common exponent r is dropped, because the predictor does
-not depend on the scale.
+L1 to L4 of the row are taken as 42-bit two's complement. In revision A,
+L0 is taken as two's complement as well, and the context fails with
+status bit 0 if L0 is not positive. In revision B, L0 is taken as
+unsigned, so its bit 41 is part of its value, and the context fails with
+status bit 0 if L0 is zero. Otherwise let m be the largest of abs(L0) to
+abs(L4), nb its bit length, and r = max(0, nb - 22). Each lag becomes
+R_k = sign(L_k) (abs(L_k) >> r), a 24-bit sign-magnitude value with a
+magnitude below 2^22, so one guard bit is left for lag sums that exceed
+L0. If R_0 is zero the context fails with status bit 0. The common
+exponent r is dropped, because the predictor does not depend on the
+scale.
 
 5.2 Operators
 -------------
@@ -444,8 +452,10 @@ The gate must stay low for at least 160 core cycles between sectors.
 That covers the drain, the read-back (about 140 cycles) and the
 write-out (64 cycles) running alongside it. A sector whose gate rises
 when its channel was not ready in the cycle before is not accumulated
-and counts as an overrun. Row sums wrap modulo 2^32 in the lanes and
-2^42 in the snapshot in revision A.
+and counts as an overrun. In revision A, row sums wrap modulo 2^32 in
+the lanes and 2^42 in the snapshot. In revision B, L1 to L4 and M wrap
+in the same way, while change 1 keeps each lane's L0 below 2^32 and the
+snapshot's 42 bits hold the unsigned L0 of 256 sectors of four lanes.
 
 8. Memories
 ===========
@@ -510,6 +520,11 @@ valid bit, which holds the write enable and the forward select, in
 under 30 gates a partition. Revision A must leave setup margin on the
 L0 carry path for it. The margin is the delay of a trial change 1 on
 routed spares, and holding it is a condition of the RTL freeze.
+
+Each lane's L0 is then an unsigned sum below 2^32, and revision B
+carries it as unsigned from the lanes to the solver: in the partition's
+lane sum (section 3.4), each engine's merge (section 4.2) and the block
+normalization (section 5.1).
 
 The trial (``make trial-change1``) was run on the frozen partition (run
 part-28). It builds change 1 from six cells of the spare group nearest
