@@ -392,7 +392,7 @@ scale.
 5.2 Operators
 -------------
 
-T(x, s) = sign(x) (|x| >> s) truncates toward zero. Every product is
+T(x, s) = sign(x) (abs(x) >> s) truncates toward zero. Every product is
 formed exactly from 24-bit sign-magnitude operands and then truncated
 by T. Sums are exact.
 
@@ -414,14 +414,14 @@ The result x2 approximates 2^45 / e.
 Starting from E_0 = R_0, for m = 1 to 4:
 
 1. num = R_m - sum over i = 1..m-1 of T(P_{m-1,i} R_{m-i}, 20).
-2. If |num| >= E_{m-1} the context fails with status bit 2.
+2. If abs(num) >= E_{m-1} the context fails with status bit 2.
 3. K_m = T(num x2(E_{m-1}), 23 - s), clamped to a magnitude of at
    most 2^22 - 1.
 4. P_{m,i} = P_{m-1,i} - T(K_m P_{m-1,m-i}, 22) for i = 1 to m-1,
    and P_{m,m} = T(K_m, 2).
 5. E_m = E_{m-1} - T(K_m num, 22). Because step 2 leaves
-   |num| <= E_{m-1} - 1 and step 3 clamps |K_m|, the subtracted term is
-   below |num|, so E_m is at least 1 and no energy test is needed.
+   abs(num) <= E_{m-1} - 1 and step 3 clamps abs(K_m), the subtracted term is
+   below abs(num), so E_m is at least 1 and no energy test is needed.
 
 The first failure ends the context, and only its bit is set.
 
@@ -429,12 +429,12 @@ The first failure ends the context, and only its bit is set.
 ------------------
 
 Each tap p_k = P_{4,k} is converted to 16-bit Q1.14 two's complement.
-The magnitude q = |P| >> 6 passes an incrementer whose carry-in is the
+The magnitude q = abs(P) >> 6 passes an incrementer whose carry-in is the
 sign, which forms -q from the inverted magnitude. A result outside the
 16-bit range saturates to 32,767 or -32,768 and sets status bit 3
 (-32,768 itself is exact and sets nothing). Revision A therefore
 truncates toward zero. Change 2 of revision B makes the carry-in the
-sign XOR the guard bit (bit 5 of |P|) and extends the saturation to the
+sign XOR the guard bit (bit 5 of abs(P)) and extends the saturation to the
 rounding carry, which rounds to nearest with ties away from zero.
 
 6. Registers
