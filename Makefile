@@ -293,7 +293,8 @@ $(PART_B)/abstract/npa_part.lef: $(PART_B)/abstract/npa_part_SS.lib
 
 # The top's change runs on revision A's routed top with the changed
 # partition's views.
-$(TOP_B)/6_final.stamp: $(TOP)/6_final.stamp $(PART_B)/abstract.stamp flow/npa_top/change2.tcl $(ECO_COMMON) \
+$(TOP_B)/6_final.stamp: $(TOP)/6_final.stamp $(PART_B)/abstract.stamp flow/npa_top/change2.tcl flow/npa_top/change1.tcl \
+                        $(ECO_COMMON) \
                         $(TOP_SHIFT_SDC) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 

@@ -62,23 +62,49 @@
    end
 --- a/rtl/npa_engine_merge.sv
 +++ b/rtl/npa_engine_merge.sv
-@@ -163,7 +163,15 @@
+@@ -163,7 +163,12 @@
      end
    end
  
 -  assign snap_write_data = {status_q, sum_q};
-+  // The row adders sign-extend every field. L0 of rows 0 to 63 is an
-+  // unsigned sum under change 1, so its write adds back 2^33 for each
-+  // partition whose field 0 has bit 32 set. The partitions' answers stay
-+  // in their capture registers until the next row's answer, one step
-+  // after the write. Row 64 is never written.
++  // The row adder of field 0 takes both partitions' L0 zero-extended and
++  // falls 2^33 short (see below), which the write of L0 adds back.
 +  logic [8:0] l0_top;
 +
-+  assign l0_top          = sum_q[41:33] + 9'(part0_q[32]) + 9'(part1_q[32]);
++  assign l0_top          = sum_q[41:33] + 9'd1;
 +  assign snap_write_data = {status_q, sum_q[251:42], l0_top, sum_q[32:0]};
  
    // --------------------------------------------------------------------------
    // Row adders
+@@ -184,19 +189,24 @@
+   end
+ 
+   // Each field is the snapshot's 42-bit sum plus both partitions' 33-bit
+-  // sums, sign-extended.
++  // sums, sign-extended. Change 1 keeps L0 an unsigned sum, so field 0
++  // takes them zero-extended. Its adder folds the sign extension into a
++  // constant of -2^33, which stays in the sum, so the write of L0 adds 2^33
++  // back. Row 64's field 0 is never written.
+   for (genvar f = 0; f < 6; f++) begin : g_field
+     logic [41:0] snap_field;
+     logic [41:0] part0_field;
+     logic [41:0] part1_field;
++    logic [41:0] offset;
+ 
+     assign snap_field  = snap_q[42*f +: 42];
+-    assign part0_field = {{9{part0_q[33*f+32]}}, part0_q[33*f +: 33]};
+-    assign part1_field = {{9{part1_q[33*f+32]}}, part1_q[33*f +: 33]};
++    assign part0_field = (f == 0) ? {9'd0, part0_q[33*f +: 33]} : {{9{part0_q[33*f+32]}}, part0_q[33*f +: 33]};
++    assign part1_field = (f == 0) ? {9'd0, part1_q[33*f +: 33]} : {{9{part1_q[33*f+32]}}, part1_q[33*f +: 33]};
++    assign offset      = (f == 0) ? {9'h1FF, 33'd0} : 42'd0;
+ 
+     always_ff @(posedge core_clk) begin
+       if (add_load) begin
+-        sum_q[42*f +: 42] <= snap_field + part0_field + part1_field;
++        sum_q[42*f +: 42] <= snap_field + part0_field + part1_field + offset;
+       end
+     end
+   end
 --- a/rtl/npa_solver_norm.sv
 +++ b/rtl/npa_solver_norm.sv
 @@ -31,7 +31,8 @@

@@ -60,6 +60,9 @@ dict for {lane fields} $lanes {
     dict set timing_before $lane [lane_timing $fields]
 }
 
+set l0_flop [register u_merge.rb_data\[32\]]
+set l0_before [worst_setup [sta_pin $l0_flop D]]
+
 set placed_before [placement_list]
 
 set lengths_before [wire_lengths]
@@ -208,11 +211,138 @@ dict for {lane fields} $lanes {
     dict set lanes $lane next_valid $next_valid
 }
 
+# --------------------------------------------------------------------------
+# Lane sum of L0
+# --------------------------------------------------------------------------
+
+# Field 0 of the read-back in the RTL: the lanes' L0 (or G0 while
+# gradient_clear_q is set) summed signed and unsigned. Bit 32 of the
+# signed sum is maj(a31, b31, ~c31) and of the unsigned sum maj(a31, b31,
+# c31), where c31 is the carry into bit 31.
+proc l0_reference {} {
+    set fresh [register_value u_merge.fresh_d2_q]
+    set clear [register_value u_merge.gradient_clear_q]
+    set carry 0
+    for {set bit 0} {$bit < 32} {incr bit} {
+        foreach lane {0 1} {
+            set row [register_value g_lane\[$lane\].u_lane.u_acc.memory_row_q\[$bit\]]
+            set gradient [register_value g_lane\[$lane\].u_lane.u_grad.gradient_q\[$bit\]]
+            set value($lane) [expr {($fresh & $row) | ($clear & $gradient)}]
+        }
+        if {$bit == 31} {
+            set carry31 $carry
+        }
+        set carry [expr {($value(0) & $value(1)) | ($carry & ($value(0) | $value(1)))}]
+    }
+    set a $value(0)
+    set b $value(1)
+    set bit31 [expr {$a ^ $b ^ $carry31}]
+    set signed [expr {(($a & $b) | ((~$carry31 & $::word_mask) & ($a | $b)))}]
+    set unsigned [expr {(($a & $b) | ($carry31 & ($a | $b)))}]
+    dict create clear $clear carry31 $carry31 signed $signed bit31 $bit31 \
+        wanted [expr {($clear & $signed) | ((~$clear & $::word_mask) & $unsigned)}]
+}
+
+# The register's next state is the carry output of the full adder of bit
+# 31, on ~a31, ~b31 and c31, whose sum output is bit 31. That adder stays.
+# The unsigned carry u = maj(a31, b31, c31) comes from spares beside it,
+# ~u = AOI21(c31, NAND2(~a31, ~b31), NOR2(~a31, ~b31)), and an AO22 passes
+# the old carry while gradient_clear_q is set and u otherwise.
+set l0_next [[$l0_flop findITerm D] getNet]
+set l0_adder [[net_driver $l0_next] getInst]
+if {![string match FAx* [[$l0_adder getMaster] getName]] ||
+    [$l0_next getName] ne [[[$l0_adder findITerm CON] getNet] getName]} {
+    error "change1: u_merge.rb_data\[32\] is not driven by a full adder's carry"
+}
+set l0_carry [[$l0_adder findITerm CI] getNet]
+set l0_a_n [[$l0_adder findITerm A] getNet]
+set l0_b_n [[$l0_adder findITerm B] getNet]
+set clear {}
+set clear_n {}
+for {set word 0} {$word < $word_count} {incr word} {
+    array unset net_values
+    set reference [l0_reference]
+    if {[net_value $l0_next] != [dict get $reference signed]} {
+        error "change1: u_merge.rb_data\[32\] is not bit 32 of the signed lane sum"
+    }
+    if {[net_value $l0_carry] != [dict get $reference carry31]} {
+        error "change1: [$l0_carry getName] is not the carry into bit 31 of the lane sum"
+    }
+    foreach key {clear clear_n} {
+        set value [expr {$key eq "clear" ? [dict get $reference clear] : (~[dict get $reference clear] & $word_mask)}]
+        set matches {}
+        foreach net [concat [cone_nets $l0_next] [list [[[register u_merge.gradient_clear_q] findITerm QN] getNet]]] {
+            if {[net_value $net] == $value} {
+                lappend matches $net
+            }
+        }
+        if {$word == 0} {
+            set $key $matches
+        } else {
+            set $key [lmap net [set $key] {if {$net in $matches} {set net} else continue}]
+        }
+    }
+}
+if {![llength $clear_n]} {
+    error "change1: no net carries ~gradient_clear_q"
+}
+
+set kinds {nand nor aoi inv mux}
+if {![llength $clear]} {
+    lappend kinds inv
+}
+set l0_cells [take_spares $l0_adder $kinds]
+lassign $l0_cells l0_either_gate l0_both_gate l0_carry_gate l0_carry_inverter l0_mux l0_clear_inverter
+set l0_clear_n [nearest_net $clear_n $l0_mux]
+if {[llength $clear]} {
+    set l0_clear [nearest_net $clear $l0_mux]
+} else {
+    set l0_clear [new_net change1_l0_clear]
+    connect $l0_clear_inverter A $l0_clear_n
+    connect $l0_clear_inverter Y $l0_clear
+}
+set l0_either [new_net change1_l0_either]
+set l0_both [new_net change1_l0_both]
+set l0_unsigned_n [new_net change1_l0_unsigned_n]
+set l0_unsigned [new_net change1_l0_unsigned]
+set l0_next_new [new_net change1_l0_next]
+connect $l0_either_gate A $l0_a_n
+connect $l0_either_gate B $l0_b_n
+connect $l0_either_gate Y $l0_either
+connect $l0_both_gate A $l0_a_n
+connect $l0_both_gate B $l0_b_n
+connect $l0_both_gate Y $l0_both
+connect $l0_carry_gate A1 $l0_carry
+connect $l0_carry_gate A2 $l0_either
+connect $l0_carry_gate B $l0_both
+connect $l0_carry_gate Y $l0_unsigned_n
+connect $l0_carry_inverter A $l0_unsigned_n
+connect $l0_carry_inverter Y $l0_unsigned
+connect $l0_mux A1 $l0_clear
+connect $l0_mux A2 $l0_next
+connect $l0_mux B1 $l0_clear_n
+connect $l0_mux B2 $l0_unsigned
+connect $l0_mux Y $l0_next_new
+connect $l0_flop D $l0_next_new
+set l0_cells [lrange $l0_cells 0 [expr {[llength $clear] ? 4 : 5}]]
+
 hold_spares
 
 # --------------------------------------------------------------------------
 # Check of the new next state
 # --------------------------------------------------------------------------
+
+for {set word 0} {$word < $word_count} {incr word} {
+    array unset net_values
+    set reference [l0_reference]
+    if {[net_value [[$l0_flop findITerm D] getNet]] != [dict get $reference wanted]} {
+        error "change1: the new next state of u_merge.rb_data\[32\] is not the RTL's field 0 bit 32"
+    }
+    if {[net_value [[[register u_merge.rb_data\[31\]] findITerm D] getNet]] != [dict get $reference bit31]} {
+        error "change1: the next state of u_merge.rb_data\[31\] changed"
+    }
+}
+puts "change1: next state of u_merge.rb_data\[32\] equals field 0 bit 32 (unsigned outside row 64) on [expr {64 * $word_count}] patterns"
 
 # New D against the old D and not the carry
 dict for {lane fields} $lanes {
@@ -254,6 +384,9 @@ if {$violations == 0} {
         report_checks -scenes SS -path_delay max -to [sta_pin [dict get $fields flop] D] -format full_clock_expanded \
             -fields {slew cap fanout} -digits 1 > $reports/change1_lane${lane}_valid.rpt
     }
+    set l0_after [worst_setup [sta_pin $l0_flop D]]
+    report_checks -scenes SS -path_delay max -to [sta_pin $l0_flop D] -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $reports/change1_lane_sum.rpt
     set worst [worst_setup [all_registers -data_pins]]
 }
 
@@ -288,6 +421,15 @@ dict for {lane fields} $lanes {
     }
     puts $file ""
 }
+puts $file "Lane sum: [string map {\\ {}} [$l0_flop getName]] from [$l0_adder getName]"
+puts $file [format "  %-20s %-22s %14s" "spare cell" master "to the adder"]
+foreach inst $l0_cells {
+    puts $file [format "  %-20s %-22s %11.2f um" [$inst getName] [[$inst getMaster] getName] [distance $l0_adder $inst]]
+}
+puts $file [format "  %-36s %8s %8s" "setup slack at SS in func (ps)" before after]
+puts $file [format "  %-36s %8.1f %8s" "into rb_data\[32\]" [dict get $l0_before slack] \
+    [expr {[info exists l0_after] ? [format %.1f [dict get $l0_after slack]] : "-"}]]
+puts $file ""
 report_scenes $file $before $after
 puts $file ""
 if {[info exists worst]} {

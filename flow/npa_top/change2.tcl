@@ -1,5 +1,5 @@
 # ==========================================================================
-# change2.tcl: change 2 of revision B on routed spares
+# change2.tcl: changes 2 and 1 of revision B at the top
 # ==========================================================================
 
 source $::env(FLOW_ROOT)/flow/npa_top/setup.tcl
@@ -315,6 +315,9 @@ if {$misses > 0} {
 }
 puts "change2: $patterns conversions as the patched RTL"
 
+# Change 1's part at the top
+source $::env(FLOW_ROOT)/flow/npa_top/change1.tcl
+
 # --------------------------------------------------------------------------
 # Routing of the touched nets
 # --------------------------------------------------------------------------
@@ -333,6 +336,7 @@ if {$violations == 0} {
     dict for {name fields} $taps {
         dict set timing_after $name [tap_timing $fields]
     }
+    set change1_after [change1_timing]
 }
 
 # --------------------------------------------------------------------------
@@ -353,6 +357,7 @@ dict for {name fields} $taps {
         [figure $timing_before $name conversion slack] [figure $timing_after $name conversion slack]]
     puts $file ""
 }
+change1_report $file $change1_before [expr {[info exists change1_after] ? $change1_after : {}}]
 report_scenes $file $before $after
 puts $file ""
 puts $file "Spare cells used: [llength $claimed]"
