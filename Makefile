@@ -427,7 +427,7 @@ checks-b: $(addprefix checks-b-,$(CHECKS_B))
 checks-b-%: rtl-b $(PART_B)/6_final.odb $(TOP_B)/6_final.odb
 	$(MAKE) $* CHECK_PART=$(PART_B) CHECK_TOP=$(TOP_B) CHECKS=$(BUILD)/checks_b TOP_RTL="$(TOP_RTL_B)" TOP_IR_VARIANT=b
 
-xor-b: $(PART_B)/6_final.gds $(TOP_B)/6_final.gds
+xor-b: $(PART)/6_final.gds $(PART_B)/6_final.gds $(TOP)/6_final.gds $(TOP_B)/6_final.gds
 	$(MAKE) gds-xor XOR_A=$(PART)/6_final.gds XOR_B=$(PART_B)/6_final.gds XOR_TOP=npa_part
 	$(MAKE) gds-xor XOR_A=$(TOP)/6_final.gds XOR_B=$(TOP_B)/6_final.gds XOR_TOP=npa_top
 

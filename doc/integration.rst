@@ -38,7 +38,18 @@ npa_top-b       SIGNOFF OPEN, 29 passed, drop open  SIGNOFF FAIL, 30 passed, dro
 
 Both partitions are signed off. The top passes every check of the
 sign-off command but the static drop at both revisions, and is not
-signed off. The command's drop check of the top misreads the layout,
+signed off.
+
+Release 1.2's revision B reads back an L0 between 2^31 and 2^32 as a
+negative sum, so a context that change 1 held near 2^32 is not solved.
+The repository now builds a revision B that carries L0 unsigned from the
+lanes to the solver (runs part-b-05 and top-b-05, record
+revb-02-l0-unsigned). Its partition is signed off (SIGNOFF PASS, 30
+passed), and its top misses setup at SS on the L0 write into the
+snapshot SRAM, by 503.4 ps, because the merge's part of the change
+cannot be built from spare cells within the clock (section 10). That
+revision B is therefore not released, and revision A is the one to
+integrate. The command's drop check of the top misreads the layout,
 and the project's own drop checks stand in for it (sections 7 and 11).
 The skew between talking flops at the top is a listed miss (section 4).
 
@@ -400,16 +411,20 @@ Note these limits of the views:
 The views of release 1.2 come from the layouts of runs part-30 and
 top-20 (revision A) and part-b-04 and top-b-04 (revision B). The release
 run signoff-all-04 built both revisions from synthesis to routed DEFs
-that are byte-identical to those runs', and ``make handoff`` writes
-their views. CI builds the views of both revisions on every landing.
+that are byte-identical to those runs'. ``make handoff-A`` still writes
+release 1.2's views of revision A. ``make handoff-B`` now writes the
+views of the revision B of runs part-b-05 and top-b-05, which is not
+released (section 1). CI builds the views of both revisions on every
+landing.
 
 10. Revisions A and B
 =====================
 
-Both revisions are delivered. Revision B is a metal-only stepping of A
-with two changes (the specification, sections 10 and 10.2). Each is a
-script on the routed database that rewires spare cells (12 in each
-partition, 16 at the top), and no instance is added, moved or resized.
+Both revisions are built. Revision B is a metal-only stepping of A
+with two changes (the specification, sections 10 and 10.2), and it is
+not released: its top misses setup on the L0 write (section 1). Each is a
+script on the routed database that rewires spare cells (17 in each
+partition, 94 at the top), and no instance is added, moved or resized.
 The differences are given in the following table.
 
 =======================  ========================================  ============================================
@@ -421,6 +436,8 @@ change 1 (``npa_part``,  row sums wrap modulo 2^32, and L0 is      a sample whos
                                                                    sum
 change 2 (``npa_top``)   taps truncated toward zero in the         taps rounded to nearest, ties away from
                          conversion to Q1.14                       zero
+top setup at SS          +36.9 ps (signoff-all-04)                 -481.6 ps on the L0 write into the
+                                                                   snapshot SRAM (top-b-05, sign-off)
 routed layouts           ``build/npa_part``, ``build/npa_top``     ``build/npa_part_b``, ``build/npa_top_b``
 hand-off views           ``build/handoff/A``                       ``build/handoff/B``
 =======================  ========================================  ============================================

@@ -564,23 +564,42 @@ the top.
 Revision B is built from revision A's routed databases (``make
 revision-b``). Each change rewires free spare cells only, on metal:
 no instance is added, moved or resized, and no layer below M1 changes.
-The changes are given in the following table (run revb-01).
+The changes are given in the following table (runs revb-01 and
+revb-02).
 
-=========  ==========================================  =====  ====================  ==========
-Change     Logic on spares                             Cells  Distance              Setup
-=========  ==========================================  =====  ====================  ==========
-1          valid & ~carry of the L0 adder's top        12     4.1 to 7.6 um from    +17.3 ps
-           bit, each lane from one group                      the valid register
-2          carry-in = AOI21(~s, ~g, NOR2(~s, ~g)),     16     up to 18.4 um from    +5.4 ps
-           each tap from one group                            the carry chain
-=========  ==========================================  =====  ====================  ==========
+==========================  ==========================================  =====  ====================  ==========
+Change                      Logic on spares                             Cells  Distance              Setup
+==========================  ==========================================  =====  ====================  ==========
+1, L0 carry (partition)     valid & ~carry of the L0 adder's top        12     0.6 to 4.9 um from    +107.1 ps,
+                            bit, each lane from one group                      the valid register    +80.7 ps
+1, lane sum (partition)     field 0 bit 32 = AO22 of the old carry      5      3.0 to 4.2 um from    +67.6 ps
+                            and maj(a31, b31, c31) outside row 64              the adder
+1, merge (top)              field 0's bit-32 adder fed from the         37,    up to 56 um from      -482.9 ps,
+                            capture registers' QN; L0 written with      35     the write's gates     -503.4 ps
+                            2^33 added (prefix tree)
+1, normalization (top)      the negation's enable on a constant, bit    3,     1 to 15 um            +59.1 ps,
+                            41 from the QN, zero test AND ~bit 41       3                            +63.0 ps
+2 (top)                     carry-in = AOI21(~s, ~g, NOR2(~s, ~g)),     16     up to 18.4 um from    +5.4 ps
+                            each tap from one group                            the carry chain
+==========================  ==========================================  =====  ====================  ==========
+
+The figures of the top are those of engines 0 and 1. The merge's part
+of change 1 cannot be made on spares within the clock. Its write path
+allows about 460 ps from the sum register to the snapshot SRAM's data
+pins, and adding 2^33 to bits 41:33 needs an incrementer of at least
+four gate levels and about 36 cells an engine. Only three spare groups
+lie within 27 um of the merge, because the snapshot SRAM fills the area
+beside it, so the tree reaches groups 40 to 56 um away, and each of the
+spares' x1 gates takes 100 to 200 ps on those wires. Revision B's top
+therefore misses setup at SS on the L0 write pins (run top-b-05), and
+closing it needs new cells on the base layers.
 
 For change 2, revision A's synthesis keeps each tap's carry-in net
 apart from the sign that drives it, and the layout keeps the logic
 behind it as synthesis built it, because repair would otherwise rebuild
 part of the carry chain from the sign, which equals the carry-in only in
-revision A. Each change's netlist is proved equal to revision A's RTL
-with its patch from ``eco/``, and revision A's netlist unequal to it.
+revision A. Each netlist is proved equal to revision A's RTL with the
+patches of ``eco/``, and revision A's netlist unequal to it.
 
 11. Sizes and budgets
 =====================

@@ -60,3 +60,5 @@ g125-part-01,npa_part_g125,final,22.6,0.0,4.3,,0,5776.8,26033,g125-02-layouts.rs
 g125-top-01,npa_top_g125,final,21.5,0.0,9.4,,0,50143.8,52243,g125-02-layouts.rst
 g125-top-08,npa_top_g125,final,11.6,0.0,10.2,,0,50158.5,53080,g125-03-skew-and-drop.rst
 g125-top-08s2,npa_top_g125,final,17.7,0.0,10.0,,0,50081.7,52260,g125-03-skew-and-drop.rst
+part-b-05,npa_part_b,final,35.3,0.0,9.4,,0,5733.1,25581,revb-02-l0-unsigned.rst
+top-b-05,npa_top_b,final,-503.4,-4299.1,9.8,,0,50157.9,52988,revb-02-l0-unsigned.rst

@@ -40,11 +40,11 @@ npa_part-b,excepted_endpoints,8
 npa_part-b,exceptions,5
 npa_part-b,hold_slack_ns,0.009385
 npa_part-b,period_ns,0.8474
-npa_part-b,power_mw,87.3989
+npa_part-b,power_mw,87.399
 npa_part-b,setup_slack_ns,0.038433
-npa_part-b,synth_cells,19770
+npa_part-b,synth_cells,19918
 npa_part-b,timed_endpoints,22646
-npa_part-b,wire_length_um,174301
+npa_part-b,wire_length_um,174344
 npa_part_g125,bench_cycles,9601
 npa_part_g125,bench_sustained_cycles,2331
 npa_part_g125,bench_sustained_from_ns,2031.2
@@ -101,14 +101,14 @@ npa_top-b,core_area_um2,82373.9
 npa_top-b,die_area_um2,82754.3
 npa_top-b,excepted_endpoints,42
 npa_top-b,exceptions,7
-npa_top-b,hold_slack_ns,0.008998
+npa_top-b,hold_slack_ns,0.00899
 npa_top-b,max_delays_ns,0.8474
 npa_top-b,period_ns,0.8474
-npa_top-b,power_mw,398.296
-npa_top-b,setup_slack_ns,0.02092
-npa_top-b,synth_cells,33155
+npa_top-b,power_mw,398.297
+npa_top-b,setup_slack_ns,-0.481576
+npa_top-b,synth_cells,33217
 npa_top-b,timed_endpoints,44112
-npa_top-b,wire_length_um,417386
+npa_top-b,wire_length_um,423431
 npa_top_g125,bench_cycles,20066
 npa_top_g125,bench_lane_samples_per_cycle,1
 npa_top_g125,bench_sustained_from_ns,12611.6

@@ -33,8 +33,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Twelve spare cells and the nets between them and the two valid
-# registers, with the routes of their neighbours
+# Seventeen spare cells (twelve for the L0 carry, five for the lane sum)
+# and the nets between them, the two valid registers and the read-back's
+# bit 32, with the routes of their neighbours
 [[goal]]
 figure = "nets_rerouted"
 max = 80

@@ -1,5 +1,5 @@
 # ==========================================================================
-# npa_top_b.toml: revision B of the top level, change 2
+# npa_top_b.toml: revision B of the top level, changes 1 and 2
 # ==========================================================================
 
 # The RTL is revision A's with both changes applied (make rtl-b), and the
@@ -22,8 +22,8 @@ lib = { SS = "build/npa_part_b/abstract/npa_part_SS.lib", TT = "build/npa_part_b
 # Metal-only change
 # --------------------------------------------------------------------------
 
-# Change 2 rewires spare cells of the routed revision A: no cell is added,
-# moved or resized, and nothing below M1 changes.
+# Changes 1 and 2 rewire spare cells of the routed revision A: no cell is
+# added, moved or resized, and nothing below M1 changes.
 [frozen]
 start = "build/npa_top/6_final.def"
 keep = ["base_layers", "placement", "pins", "outline"]
@@ -40,8 +40,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Sixteen spare cells and the nets between them and the eight carry-ins,
-# with the routes of their neighbours
+# Change 2's sixteen spare cells and the eight carry-ins (40 nets), and
+# change 1's 78 cells, the pins that they take over in both engines'
+# merge and normalization (200 nets in all on run top-b-05), with the
+# routes of their neighbours
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 220
