@@ -176,12 +176,17 @@ this change is. Revision A's routed DEFs rebuilt with the new stamps are
 byte-identical to those of record g125-01-gap
 (``9d695e21...`` partition, ``38847218...`` top).
 
+The release runs followed, after those updates: ``npa_part-b.release``
+SIGNOFF PASS (30 passed) and ``npa_top-b.release`` SIGNOFF FAIL (28
+passed; slack and electrical as in the whole run, and the drop, whose
+open 'tool:' row a release cannot accept). Revision B is therefore not
+releasable.
+
 8. Not run
 ==========
 
-The release runs of ``npa_part-b`` and ``npa_top-b`` were not run: the
-top's whole run fails on setup (section 6), so revision B is not
-releasable. Revision A's runs were not repeated, its layouts being
-byte-identical. The grade was rebuilt with the patched RTL (its setup
+Revision A's sign-off runs were not repeated, its layouts being
+byte-identical. The whole run of ``npa_top-b`` was not repeated with the
+updated goal, figures and pending rows. The grade was rebuilt with the patched RTL (its setup
 +29.3 ps and +36.7 ps in the flow) and not signed off again; it stays
 deferred.
