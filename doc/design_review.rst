@@ -63,7 +63,7 @@ runs are named as in the test plan of the testbench.
      - Bench run contexts (distances 1 to 4, wrapping sums in revision
        A); partition bench run carry on both revisions (L0 at 2^32 - 1,
        2^32 and 2^32 + 1 at distances 1 to 3); revision B's netlist
-       proved against the patched RTL (run revb-01).
+       proved against the patched RTL (runs revb-01 and revb-02).
    * - R5
      - Normalizing by L0 alone wraps a context-conditioned L1 of 1.5 L0
        in the 24-bit mantissa and gives a wrong coefficient.
@@ -177,7 +177,10 @@ below. They are numbered N1 to N5.
      - Serious
      - Revision A leaves setup margin on the L0 carry path equal to a
        trial change 1 on routed spares; holding it is a condition of the
-       RTL freeze (section 10).
+       RTL freeze (section 10). No margin was kept for carrying L0
+       unsigned at the top, and that part of change 1 misses setup on
+       the L0 write at the merge (section 10.2, record
+       revb-02-l0-unsigned).
      - Change 1 on the frozen partition's spares (run revb-01): +17.3
        ps and +18.4 ps into the valid registers at SS; on part-24 a trial
        missed by 10.2 ps in lane 1 (section 10).

@@ -814,8 +814,8 @@ used up to 64 ps of it. Placement and the tree and routed repairs of
 revision A therefore hold the paths into bit 31 of each lane's L0 90 ps
 short of the period, and the paths through the eight tap carry-ins of
 change 2 at the top 80 ps short. On run part-30 the top bit of L0 then
-has 151.3 ps (lane 0) and 137.6 ps (lane 1), and 107.8 ps and 87.0 ps
-remain into the valid registers after change 1 (run part-b-04).
+has 151.3 ps (lane 0) and 137.6 ps (lane 1), and 107.1 ps and 80.7 ps
+remain into the valid registers after change 1 (run part-b-05).
 
 11.5 Sector gap
 ---------------
