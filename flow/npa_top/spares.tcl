@@ -150,6 +150,109 @@ foreach flop $conversion_flops {
 puts "spares: $added groups added beside [llength $conversion_flops] tap conversion registers"
 
 # --------------------------------------------------------------------------
+# Groups at the merge's L0 write
+# --------------------------------------------------------------------------
+
+# Change 1 of the B-stepping adds 2^33 to bits 41:33 of the L0 that each
+# engine's merge writes to its snapshot, between the sum registers and
+# the SRAM's data pins. That takes about 37 gates an engine, 13 of them
+# NOR2, so each engine gets merge_groups groups around the point halfway
+# between those registers and pins, nearest first, on every other row and
+# two groups apart along a row, so that they leave the merge's own cells
+# room. The change needs no flop, so these groups have none, which keeps
+# them off the scan chains and the clock tree. A derivative on the
+# released floorplan (the 1.25 GHz grade) has change 1 in its logic and
+# gets none.
+set merge_groups [expr {[info exists ::env(FLOW_RELEASED)] ? 0 : 16}]
+set merge_width 0.0
+dict for {kind name} $spare_members {
+    if {$kind ne "flop"} {
+        set merge_width [expr {$merge_width + [flow_um [[$db findMaster $name] getWidth]]}]
+    }
+}
+
+proc spare_centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        lassign $point x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+proc spare_box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+foreach engine [expr {$merge_groups ? {u_eng0 u_eng1} : {}}] {
+    set register_points {}
+    foreach inst [flow_insts $engine.u_merge.sum_q*] {
+        regsub {\$.*$} [string map {\\ {}} [$inst getName]] {} name
+        if {[regexp {\.sum_q\[([0-9]+)\]$} $name -> bit] && $bit >= 33 && $bit <= 41} {
+            lappend register_points [spare_box_centre [$inst getBBox]]
+        }
+    }
+    set macro [$block findInst $engine.u_snap_ram.u_macro]
+    if {$macro eq "NULL" || [llength $register_points] != 9} {
+        error "spares: $engine has [llength $register_points] of the 9 L0 sum registers, or no snapshot SRAM"
+    }
+    set pin_points {}
+    foreach bit {33 34 35 36 37 38 39 40 41} {
+        set iterm [$macro findITerm "wd_in\[$bit\]"]
+        if {$iterm eq "NULL"} {
+            error "spares: $engine snapshot SRAM has no pin wd_in\[$bit\]"
+        }
+        lappend pin_points [spare_box_centre [$iterm getBBox]]
+    }
+    lassign [spare_centroid [list [spare_centroid $register_points] [spare_centroid $pin_points]]] anchor_x anchor_y
+
+    # Candidates every group width along the row pieces within 20 um of
+    # the anchor, by the distance of their centre from it
+    set width [flow_dbu $merge_width]
+    set candidates {}
+    set row_pitch [flow_dbu 0.27]
+    dict for {line pieces} $lines {
+        if {abs($line - $anchor_y) > [flow_dbu 20.0] || [expr {round(($line - $anchor_y) / $row_pitch)}] % 2} {
+            continue
+        }
+        foreach piece $pieces {
+            lassign $piece low high orient
+            for {set x $low} {$x + $width <= $high} {incr x $width} {
+                set d [expr {hypot($x + $width / 2.0 - $anchor_x, $line - $anchor_y)}]
+                lappend candidates [list $d $x $line $orient]
+            }
+        }
+    }
+    set taken 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate d x line orient
+        set clear 1
+        foreach spot $spots {
+            lassign $spot spot_x spot_y
+            if {$spot_y == $line && abs($spot_x - $x) < 2 * $width} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} {
+            continue
+        }
+        lappend spots [list $x $line $orient logic]
+        incr taken
+        if {$taken == $merge_groups} {
+            break
+        }
+    }
+    if {$taken < $merge_groups} {
+        error "spares: only $taken of $merge_groups groups fit by $engine's merge"
+    }
+    puts [format "spares: %d groups by %s's L0 write, around (%.1f, %.1f) um, the farthest %.1f um from it" \
+        $taken $engine [flow_um $anchor_x] [flow_um $anchor_y] [flow_um [expr {round($d)}]]]
+}
+
+# --------------------------------------------------------------------------
 # Instances
 # --------------------------------------------------------------------------
 
@@ -162,15 +265,20 @@ set clock_net [[$block findBTerm core_clk] getNet]
 set enable_net [[$block findBTerm scan_en] getNet]
 set logic_cells {}
 set tie_nets {}
+set spare_area 0.0
 set index 0
 foreach spot $spots {
-    lassign $spot x y orient
+    lassign $spot x y orient only
     set prefix [format "spare_%03d" $index]
     set low_net [odb::dbNet_create $block ${prefix}_low]
     lappend tie_nets ${prefix}_low
     dict for {kind name} $spare_members {
+        if {$kind eq "flop" && $only eq "logic"} {
+            continue
+        }
         set master [$db findMaster $name]
         set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+        set spare_area [expr {$spare_area + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
@@ -203,6 +311,5 @@ global_connect
 set_dont_touch [get_cells $logic_cells]
 set_dont_touch [get_nets $tie_nets]
 
-set spare_area [expr {[llength $spots] * $group_area}]
 puts [format "spares: %d groups, %.1f um2, %.2f%% of %.1f um2 of cells" \
     [llength $spots] $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area]
