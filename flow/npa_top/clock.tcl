@@ -222,6 +222,7 @@ top_hold_change2_margin
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
+top_port_buffers
 detailed_placement
 check_placement -verbose
 global_connect

@@ -46,6 +46,7 @@ repair_timing -setup -repair_tns 100
 # Hold is repaired to 10 ps here, because on the first routed run the
 # extracted wires read up to 12 ps less hold at FF than the global routes.
 repair_timing -hold -hold_margin 10
+top_port_buffers
 
 global_route -start_incremental
 detailed_placement
@@ -82,6 +83,12 @@ set eco_rounds       3
 for {set round 0} {$round <= $eco_rounds} {incr round} {
     if {$round > 0} {
         flow_repair_routed $eco_setup_margin $eco_hold_margin
+        if {[dict size [top_port_loads]]} {
+            global_route -start_incremental
+            top_port_buffers
+            detailed_placement
+            global_route -end_incremental
+        }
         detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
     }
     flow_save
@@ -129,6 +136,9 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
 # Results
 # --------------------------------------------------------------------------
 
+if {[dict size [top_port_loads]]} {
+    error "route: input ports reach logic unbuffered: [dict keys [top_port_loads]]"
+}
 top_release_change2_margin
 report_clock_latency -digits 1
 report_clock_skew -digits 1

@@ -95,6 +95,47 @@ proc top_release_change2_margin {} {
 }
 
 # --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# buffer_ports gives each input port a buffer of its own, and the sign-off
+# wants a cell at each port that switches. Timing repair can still take a
+# buffer off a port's net and hang its loads on the port itself: on
+# top-21's clock tree stage it did so for ch0_det_bit[2], whose net then
+# reached u_part1/det_bit[2] directly. Each input port's loads other than
+# buffers get a buffer of their own after every repair.
+proc top_port_loads {} {
+    set found {}
+    foreach port [get_ports -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} {
+            continue
+        }
+        set loads {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend loads $pin
+            }
+        }
+        if {[llength $loads]} {
+            dict set found [get_full_name $port] $loads
+        }
+    }
+    return $found
+}
+
+proc top_port_buffers {} {
+    set added 0
+    dict for {port loads} [top_port_loads] {
+        set name [string map {[ _ ] _} $port]_port
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -buffer_name $name -net_name $name
+        puts "setup: $port reached [join [lmap pin $loads {get_full_name $pin}] {, }] unbuffered; buffer $name added"
+        incr added
+    }
+    return $added
+}
+
+# --------------------------------------------------------------------------
 # Clock arrivals and delay cells
 # --------------------------------------------------------------------------
 
