@@ -351,6 +351,39 @@ proc merge_check {engine outputs} {
 # magnitude's and the test's gates. A spare inverter of the QN then drives
 # the magnitude's bit 41 and its term of the shift, and an AO22 ands the
 # old zero test with ~lags_q[41].
+# The pins under a load of lags_q[41]'s QN that reach only the
+# normalization's registers. A buffer that also drives another register
+# (the scan input of the next flop on its chain, on top-21) keeps its
+# input, and its loads are taken one by one; any other gate that reaches
+# both is refused.
+proc norm_ends {ends} {
+    lmap end $ends {
+        expr {[regexp {u_norm\.(magnitude_q|first_lag_invalid_q|shift_q)} $end] ? 1 : 0}
+    }
+}
+
+proc norm_loads {iterm} {
+    set marks [norm_ends [pin_endpoints $iterm]]
+    if {0 ni $marks} {
+        return [list $iterm]
+    }
+    if {1 ni $marks} {
+        return {}
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [gate_function [[$inst getMaster] getName] Y] ne {$in(A)}} {
+        error "change1: [$inst getName] reaches the normalization and other registers"
+    }
+    set loads {}
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads {*}[norm_loads $load]
+        }
+    }
+    return $loads
+}
+
 proc norm_edit {engine} {
     set prefix change1_${engine}_norm
     set name $engine.u_solver.u_norm.lags_q\[41\]
@@ -366,15 +399,9 @@ proc norm_edit {engine} {
     # a scan input stays
     set moved {}
     foreach iterm [$qn getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
+        if {[$iterm isInputSignal]} {
+            lappend moved {*}[norm_loads $iterm]
         }
-        set ends [pin_endpoints $iterm]
-        if {[lsearch -glob $ends *magnitude_q*] < 0 && [lsearch -glob $ends *first_lag_invalid_q*] < 0 &&
-            [lsearch -glob $ends *shift_q*] < 0} {
-            continue
-        }
-        lappend moved $iterm
     }
     if {![llength $moved]} {
         error "change1: no load of $name reaches the normalization"
