@@ -62,3 +62,9 @@ g125-top-08,npa_top_g125,final,11.6,0.0,10.2,,0,50158.5,53080,g125-03-skew-and-d
 g125-top-08s2,npa_top_g125,final,17.7,0.0,10.0,,0,50081.7,52260,g125-03-skew-and-drop.rst
 part-b-05,npa_part_b,final,35.3,0.0,9.4,,0,5733.1,25581,revb-02-l0-unsigned.rst
 top-b-05,npa_top_b,final,-503.4,-4299.1,9.8,,0,50157.9,52988,revb-02-l0-unsigned.rst
+top-21a,npa_top,final,8.3,0.0,9.5,,0,,,revb-03-merge-spares.rst
+top-b-06a,npa_top_b,final,4.9,0.0,9.5,,0,,,revb-03-merge-spares.rst
+top-21b,npa_top,final,30.0,0.0,7.9,,0,50280.2,53917,revb-03-merge-spares.rst
+top-b-06b,npa_top_b,final,19.0,0.0,7.9,,0,50280.2,53917,revb-03-merge-spares.rst
+top-21,npa_top,final,28.6,0.0,8.5,,0,50228.9,53670,revb-03-merge-spares.rst
+top-b-06,npa_top_b,final,20.5,0.0,8.5,,0,50228.9,53670,revb-03-merge-spares.rst
