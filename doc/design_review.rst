@@ -177,10 +177,10 @@ below. They are numbered N1 to N5.
      - Serious
      - Revision A leaves setup margin on the L0 carry path equal to a
        trial change 1 on routed spares; holding it is a condition of the
-       RTL freeze (section 10). No margin was kept for carrying L0
-       unsigned at the top, and that part of change 1 misses setup on
-       the L0 write at the merge (section 10.2, record
-       revb-02-l0-unsigned).
+       RTL freeze (section 10). For carrying L0 unsigned at the top,
+       revision A places 16 spare groups beside each engine's merge,
+       where change 1 adds 2^33 on the L0 write (sections 10 and 10.2,
+       record revb-03-merge-spares).
      - Change 1 on the frozen partition's spares (run revb-01): +17.3
        ps and +18.4 ps into the valid registers at SS; on part-24 a trial
        missed by 10.2 ps in lane 1 (section 10).

@@ -512,7 +512,10 @@ top (section 11.7).
 Spare groups (NAND2, NOR2, AOI21, inverter, MUX2, flop and tie) of
 about 2% of cell area are spread over every partition and the top, one
 group within 15 um of each accumulate-loop flop and each
-tap-conversion flop.
+tap-conversion flop. At the top, each engine's merge has 16 more groups
+of the same gates without the flop, packed within 5 um of the point
+halfway between its L0 sum registers (bits 41:33) and its snapshot
+SRAM's data pins, for the merge's part of change 1 (section 10.2).
 
 Change 1 drops a sample's row update when its L0 sum would carry out
 of 32 bits: a carry detect on the L0 adder clears the sum register's
@@ -564,8 +567,9 @@ the top.
 Revision B is built from revision A's routed databases (``make
 revision-b``). Each change rewires free spare cells only, on metal:
 no instance is added, moved or resized, and no layer below M1 changes.
-The changes are given in the following table (runs revb-01 and
-revb-02).
+The changes are given in the following table, with the setup slack at
+SS in the flow (runs part-b-05 and top-b-06, records revb-02-l0-unsigned
+and revb-03-merge-spares).
 
 ==========================  ==========================================  =====  ====================  ==========
 Change                      Logic on spares                             Cells  Distance              Setup
@@ -574,25 +578,21 @@ Change                      Logic on spares                             Cells  D
                             bit, each lane from one group                      the valid register    +80.7 ps
 1, lane sum (partition)     field 0 bit 32 = AO22 of the old carry      5      3.0 to 4.2 um from    +67.6 ps
                             and maj(a31, b31, c31) outside row 64              the adder
-1, merge (top)              field 0's bit-32 adder fed from the         37,    up to 56 um from      -482.9 ps,
-                            capture registers' QN; L0 written with      35     the write's gates     -503.4 ps
+1, merge (top)              field 0's bit-32 adder fed from the         37,    within 3.2 um of the  +213.3 ps,
+                            capture registers' QN; L0 written with      35     sum registers         +233.4 ps
                             2^33 added (prefix tree)
-1, normalization (top)      the negation's enable on a constant, bit    3,     1 to 15 um            +59.1 ps,
-                            41 from the QN, zero test AND ~bit 41       3                            +63.0 ps
-2 (top)                     carry-in = AOI21(~s, ~g, NOR2(~s, ~g)),     16     up to 18.4 um from    +5.4 ps
+1, normalization (top)      the negation's enable on a constant, bit    3,     3 to 18 um from the   +79.2 ps,
+                            41 from the QN, zero test AND ~bit 41       3      registers served      +75.5 ps
+2 (top)                     carry-in = AOI21(~s, ~g, NOR2(~s, ~g)),     16     up to 19.9 um from    +21.2 ps
                             each tap from one group                            the carry chain
 ==========================  ==========================================  =====  ====================  ==========
 
 The figures of the top are those of engines 0 and 1. The merge's part
-of change 1 cannot be made on spares within the clock. Its write path
-allows about 460 ps from the sum register to the snapshot SRAM's data
-pins, and adding 2^33 to bits 41:33 needs an incrementer of at least
-four gate levels and about 36 cells an engine. Only three spare groups
-lie within 27 um of the merge, because the snapshot SRAM fills the area
-beside it, so the tree reaches groups 40 to 56 um away, and each of the
-spares' x1 gates takes 100 to 200 ps on those wires. Revision B's top
-therefore misses setup at SS on the L0 write pins (run top-b-05), and
-closing it needs new cells on the base layers.
+of change 1 adds 2^33 to bits 41:33 of the L0 that it writes, on the
+path from the sum registers to the snapshot SRAM's data pins, which
+allows about 460 ps. Its prefix tree is four gate levels deep and takes
+its cells from the merge's own spare groups (section 10), whose x1
+gates drive wires of a few um there.
 
 For change 2, revision A's synthesis keeps each tap's carry-in net
 apart from the sign that drives it, and the layout keeps the logic
@@ -884,12 +884,12 @@ as DC. The windows' power is given in the following table.
 Level and window                           Power at SS   Run
 =========================================  ============  ================================
 partition, its sustained window            87.4 mW       signoff-all-02, npa_part-a
-block, its sustained window                398.3 mW      signoff-all-02, npa_top-a
+block, its sustained window                398.2 mW      revb-03-merge-spares, npa_top-a
 partition, the top bench's whole workload  67.9 mW       signoff-part-a-05 (earlier)
 =========================================  ============  ================================
 
 The block's figure is the top's own cells and SRAMs over the top's
-window (48.7 mW) with each partition at the 87.4 mW of its own window,
+window (48.6 mW on top-21) with each partition at the 87.4 mW of its own window,
 the most that a partition's lanes can draw. The earlier figure is the
 average over the top bench's whole workload, in which the lanes are
 gated or idle for most of the time, and is no longer used.
@@ -975,10 +975,10 @@ skew, and 45.4 ps on a second global placement (seed 2), so the margin
 on skew is small. The tree builder keeps back 43 to 46 ps for
 legalization and routing, which takes up any bound below about 55 ps,
 and skew on purpose changes nothing, so its own spread sets the figure.
-On the final layout (run top-20) the skew between talking flops is 43.0
-ps, between ``u_eng1.u_merge``'s registers on the two halves of the
-root, and the latency not shared 381.1 ps. The skew is a listed miss
-(run top-06-skew-branch).
+On the final layout (run top-21) the skew between talking flops is 49.4
+ps, from ``u_eng0.u_coef.part_tw_valid`` into ``u_part1``'s taps input
+register, and the latency not shared 366.3 ps. The skew is a listed miss
+(records top-06-skew-branch and revb-03-merge-spares).
 
 12. Speed grade 1.25 GHz
 ========================
