@@ -201,3 +201,12 @@ flow; the merge's spare groups are left out of it); it was not signed
 off again and stays deferred. ``make signoff`` as one command was not
 run; its runs were made one by one as listed above, in the same build
 folder.
+
+8. CI rehearsal
+===============
+
+``.ci/run`` on a clean clone of commit 2844bda with an empty HOME, beside
+the sign-off runs of section 6: ``ci: 77 passed, 0 failed`` (the grade's
+job ``22 passed, 0 failed``), 81 minutes, exit 0. The commits after it
+change documents, records, recorded figures and the texts of pending
+rows only.
