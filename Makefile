@@ -221,19 +221,33 @@ $(TOP)/3_place.odb: $(TOP)/3_place.stamp | $(TOP)/2_floorplan.odb
 	$(call stage_env,npa_top) FLOW_INPUT=$(TOP)/2_floorplan.odb FLOW_OUTPUT=$(TOP)/3_place \
 	$(call layout,flow/npa_top/place.tcl,$(TOP)/logs/3_place.log)
 
+# The mean clock latency of the partition's port registers, with which the
+# top's clock and routing stages level the top's registers that talk to
+# the partitions (scripts/port_latency.tcl)
+PORT_LATENCY := $(PART)/abstract/npa_part_port_latency.txt
+
+$(PORT_LATENCY): $(PART)/6_final.stamp scripts/port_latency.tcl constraints/npa_part_func.sdc | $(PART)/6_final.odb
+	@mkdir -p $(@D)
+	FLOW_ROOT=$(ROOT) PORT_NETLIST=$(PART)/6_final.v PORT_SPEF=$(PART)/6_final.spef \
+	PORT_SDC=constraints/npa_part_func.sdc PORT_OUTPUT=$@ sta -no_init -exit scripts/port_latency.tcl \
+	    > $(PART)/logs/port_latency.log 2>&1 || { tail -n 20 $(PART)/logs/port_latency.log; exit 1; }
+
 $(TOP)/4_cts.stamp: $(TOP)/3_place.stamp flow/npa_top/clock.tcl flow/npa_top/axi_window.tcl $(TOP_SHIFT_SDC) \
-                    $(LAYOUT_HOOK) FORCE
+                    $(PORT_LATENCY) $(LAYOUT_HOOK) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp | $(TOP)/3_place.odb
 	$(call stage_env,npa_top) FLOW_INPUT=$(TOP)/3_place.odb FLOW_OUTPUT=$(TOP)/4_cts \
+	FLOW_PART_PORT_LATENCY=$(PORT_LATENCY) \
 	$(call layout,flow/npa_top/clock.tcl,$(TOP)/logs/4_cts.log)
 
-$(TOP)/5_route.stamp: $(TOP)/4_cts.stamp flow/npa_top/route.tcl flow/npa_top/axi_window.tcl $(TOP_SHIFT_SDC) FORCE
+$(TOP)/5_route.stamp: $(TOP)/4_cts.stamp flow/npa_top/route.tcl flow/npa_top/axi_window.tcl $(TOP_SHIFT_SDC) \
+                      $(PORT_LATENCY) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(TOP)/5_route.odb: $(TOP)/5_route.stamp | $(TOP)/4_cts.odb
 	$(call stage_env,npa_top) FLOW_INPUT=$(TOP)/4_cts.odb FLOW_OUTPUT=$(TOP)/5_route \
+	FLOW_PART_PORT_LATENCY=$(PORT_LATENCY) \
 	$(call layout,flow/npa_top/route.tcl,$(TOP)/logs/5_route.log)
 
 $(TOP)/6_final.stamp: $(TOP)/5_route.stamp flow/npa_top/final.tcl $(TOP_SHIFT_SDC) FORCE

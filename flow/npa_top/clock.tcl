@@ -140,11 +140,12 @@ puts [format "clock: %d delay cells at the root of axi_clk leave %.1f ps between
 # the partition's latest internal latency, but the partition's registers
 # that talk to the top are its port registers, which the partition's own
 # tree reaches earlier. Where FLOW_PART_PORT_LATENCY gives their latency
-# (scripts/port_latency.tcl, run on the routed partition), delay cells
-# before each partition's clock pin bring them level with the top
-# registers that exchange data with the partition, at SS, where skew is
-# judged (the grade's top): a cell stays only where it lowers the largest
-# skew between the two sides (add_delay_cells, flow/npa_top/setup.tcl).
+# (scripts/port_latency.tcl, run on the routed partition; both revisions'
+# top and the grade's), delay cells before each partition's clock pin
+# bring them level with the top registers that exchange data with the
+# partition, at SS, where skew is judged: a cell stays only where it
+# lowers the largest skew between the two sides (add_delay_cells,
+# flow/npa_top/setup.tcl).
 if {[top_part_latencies]} {
     set part_delay_cell BUFx2_ASAP7_75t_R
     set ::top_delay_cells {}

@@ -104,10 +104,10 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
             set clean 0
         }
     }
-    # On the first extracted wires, the grade's top levels the registers
-    # that drive the partitions' resets with the partitions' registers,
-    # and the merge registers' leaves with their partners
-    # (top_level_reset_registers and top_level_merge_leaves,
+    # On the first extracted wires, where FLOW_PART_PORT_LATENCY is given,
+    # the top levels the registers that drive the partitions' resets with
+    # the partitions' registers, and the merge registers' leaves with
+    # their partners (top_level_reset_registers and top_level_merge_leaves,
     # flow/npa_top/setup.tcl); the next round routes the cells placed.
     if {$round == 0 && [top_part_latencies]} {
         global_route -start_incremental

@@ -207,7 +207,7 @@ proc leaf_worst {pairs} {
 }
 
 # The partitions' register latencies that scripts/port_latency.tcl wrote
-# (the grade's top): sets port_latency, port_least, port_most, all_least
+# (FLOW_PART_PORT_LATENCY): sets port_latency, port_least, port_most, all_least
 # and all_most, or returns
 # 0 where FLOW_PART_PORT_LATENCY is not given.
 proc top_part_latencies {} {
