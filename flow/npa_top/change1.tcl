@@ -353,7 +353,7 @@ proc merge_check {engine outputs} {
 # old zero test with ~lags_q[41].
 # The pins under a load of lags_q[41]'s QN that reach only the
 # normalization's registers. A buffer that also drives another register
-# (the scan input of the next flop on its chain, on top-21) keeps its
+# (such as the scan input of the next flop on its chain) keeps its
 # input, and its loads are taken one by one; any other gate that reaches
 # both is refused.
 proc norm_ends {ends} {

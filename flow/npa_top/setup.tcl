@@ -100,10 +100,10 @@ proc top_release_change2_margin {} {
 
 # buffer_ports gives each input port a buffer of its own, and the sign-off
 # wants a cell at each port that switches. Timing repair can still take a
-# buffer off a port's net and hang its loads on the port itself: on
-# top-21's clock tree stage it did so for ch0_det_bit[2], whose net then
-# reached u_part1/det_bit[2] directly. Each input port's loads other than
-# buffers get a buffer of their own after every repair.
+# buffer off a port's net and hang its loads on the port itself, so that
+# the port's net reaches a partition's pin or a gate directly. Each input
+# port's loads other than buffers get a buffer of their own after every
+# repair.
 proc top_port_loads {} {
     set found {}
     foreach port [get_ports -filter "direction == input"] {
