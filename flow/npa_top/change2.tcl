@@ -322,6 +322,9 @@ source $::env(FLOW_ROOT)/flow/npa_top/change1.tcl
 # Routing of the touched nets
 # --------------------------------------------------------------------------
 
+# Every untouched net keeps its wires, so that only the nets of the two
+# changes are routed again (route_touched, flow/eco/common.tcl).
+set keep_neighbours 1
 route_touched
 
 # --------------------------------------------------------------------------
