@@ -42,8 +42,8 @@ max = 0
 
 # Change 2's sixteen spare cells and the eight carry-ins (40 nets), and
 # change 1's 78 cells, the pins that they take over in both engines'
-# merge and normalization (218 nets in all on run top-b-06), with the
-# routes of their neighbours
+# merge and normalization (190 nets in all on run top-b-07, which holds
+# every other net's wires)
 [[goal]]
 figure = "nets_rerouted"
 max = 220
