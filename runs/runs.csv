@@ -68,3 +68,7 @@ top-21b,npa_top,final,30.0,0.0,7.9,,0,50280.2,53917,revb-03-merge-spares.rst
 top-b-06b,npa_top_b,final,19.0,0.0,7.9,,0,50280.2,53917,revb-03-merge-spares.rst
 top-21,npa_top,final,28.6,0.0,8.5,,0,50228.9,53670,revb-03-merge-spares.rst
 top-b-06,npa_top_b,final,20.5,0.0,8.5,,0,50228.9,53670,revb-03-merge-spares.rst
+top-22,npa_top,final,14.1,0.0,10.2,,0,50126.2,52645,top-08-talking-skew.rst
+top-22s2,npa_top,final,33.8,0.0,9.9,,0,50160.7,53316,top-08-talking-skew.rst
+top-b-07a,npa_top_b,final,10.7,0.0,10.2,,0,50126.2,52645,top-08-talking-skew.rst
+top-b-07,npa_top_b,final,6.9,0.0,10.2,,0,50126.2,52645,top-08-talking-skew.rst

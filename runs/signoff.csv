@@ -79,36 +79,36 @@ npa_top-a,bench_cycles,20066
 npa_top-a,bench_lane_samples_per_cycle,1
 npa_top-a,bench_sustained_from_ns,13368.3
 npa_top-a,bench_sustained_to_ns,15374.7
-npa_top-a,cell_area_um2,7494.5
+npa_top-a,cell_area_um2,7391.8
 npa_top-a,core_area_um2,82373.9
 npa_top-a,die_area_um2,82754.3
 npa_top-a,excepted_endpoints,42
 npa_top-a,exceptions,7
-npa_top-a,hold_slack_ns,0.008245
+npa_top-a,hold_slack_ns,0.010033
 npa_top-a,max_delays_ns,0.8474
 npa_top-a,period_ns,0.8474
-npa_top-a,power_mw,398.185
-npa_top-a,setup_slack_ns,0.034275
+npa_top-a,power_mw,398.008
+npa_top-a,setup_slack_ns,0.020019
 npa_top-a,synth_cells,33150
 npa_top-a,timed_endpoints,44112
-npa_top-a,wire_length_um,419192
+npa_top-a,wire_length_um,415949
 npa_top-b,bench_cycles,20066
 npa_top-b,bench_lane_samples_per_cycle,1
 npa_top-b,bench_sustained_from_ns,13368.3
 npa_top-b,bench_sustained_to_ns,15374.7
-npa_top-b,cell_area_um2,7494.5
+npa_top-b,cell_area_um2,7391.8
 npa_top-b,core_area_um2,82373.9
 npa_top-b,die_area_um2,82754.3
 npa_top-b,excepted_endpoints,42
 npa_top-b,exceptions,7
-npa_top-b,hold_slack_ns,0.008245
+npa_top-b,hold_slack_ns,0.010033
 npa_top-b,max_delays_ns,0.8474
 npa_top-b,period_ns,0.8474
-npa_top-b,power_mw,398.208
-npa_top-b,setup_slack_ns,0.027781
+npa_top-b,power_mw,398.033
+npa_top-b,setup_slack_ns,0.014861
 npa_top-b,synth_cells,33217
 npa_top-b,timed_endpoints,44112
-npa_top-b,wire_length_um,419894
+npa_top-b,wire_length_um,416647
 npa_top_g125,bench_cycles,20066
 npa_top_g125,bench_lane_samples_per_cycle,1
 npa_top_g125,bench_sustained_from_ns,12611.6
