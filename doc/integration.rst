@@ -20,25 +20,26 @@ as well, because the top's netlist instantiates the partition and
 cannot be timed or compared without them.
 
 This datasheet describes the layouts that the repository builds now:
-runs part-30 and top-21 for revision A, and part-b-05 and top-b-06 for
+runs part-30 and top-22 for revision A, and part-b-05 and top-b-07 for
 revision B, the metal-only stepping of revision A that is built from
 them (section 10). Release 1.2 was handed over from runs part-30,
-top-20, part-b-04 and top-b-04. Top-21 keeps top-20's outline, pins,
-supply straps and partition places, and adds 16 spare groups beside
-each engine's merge for revision B's change 1, so its hand-off LEF is
-byte-identical to release 1.2's while its netlist, GDS, parasitics,
-Liberty and SDC are new. Release 1.2's revision B reads back an L0
+top-20, part-b-04 and top-b-04. Top-22 keeps top-20's outline, pins,
+supply straps and partition places, adds 16 spare groups beside each
+engine's merge for revision B's change 1, and delay cells that level
+the partitions' clock pins with the top registers that talk to them
+(section 4), so its hand-off LEF is byte-identical to release 1.2's
+while its netlist, GDS, parasitics, Liberty and SDC are new. Release 1.2's revision B reads back an L0
 between 2^31 and 2^32 as a negative sum, so a context that change 1
 held near 2^32 is not solved; the revision B built now carries L0
 unsigned from the lanes to the solver. The sign-off runs of these
-layouts (signoff 1.6d, record revb-03-merge-spares) gave the verdicts
+layouts (signoff 1.6d, record top-08-talking-skew) gave the verdicts
 of the following table.
 
 ==============  ==================================  ==================================
 Configuration   Whole run                           Release run
 ==============  ==================================  ==================================
-npa_part-a      SIGNOFF PASS, 29 passed             SIGNOFF PASS, 29 passed
-npa_top-a       SIGNOFF OPEN, 29 passed, drop open  SIGNOFF FAIL, 29 passed, drop failed
+npa_part-a      SIGNOFF PASS, 28 passed             SIGNOFF PASS, 29 passed
+npa_top-a       SIGNOFF OPEN, 28 passed, drop open  SIGNOFF FAIL, 29 passed, drop failed
 npa_part-b      SIGNOFF PASS, 29 passed             SIGNOFF PASS, 30 passed
 npa_top-b       SIGNOFF OPEN, 29 passed, drop open  SIGNOFF FAIL, 30 passed, drop failed
 ==============  ==================================  ==================================
@@ -79,7 +80,7 @@ Pins are assigned by interface: detector inputs, coefficient writes and
 ``core_clk`` on the north edge, target taps on the south edge, and
 AXI4-Lite, ``irq``, scan, test, ``axi_clk`` and resets on the west edge.
 North and south pins are on M7, west pins on M6. Places are pin centres
-in um from the die's lower left corner, as routed in run top-21.
+in um from the die's lower left corner, as routed in run top-22.
 Revision B has the same pins. The hand-off LEF is written from the
 routed database and holds the same shapes. The function
 of each port is given in the interface, section 1.
@@ -177,7 +178,7 @@ Both clocks enter as pins, and the SoC's clock controller makes
 clocks is timed as synchronous, so no crossing inside the block has a
 synchronizer, and the phase of the two clocks at the pins is a
 requirement on the SoC. The clock pins' places, as routed in run
-top-21, are given in the following table.
+top-22, are given in the following table.
 
 =========  =========================  ===========  ===========  ==========================
 Pin        Place                      Mode func    Mode shift   Drives
@@ -200,15 +201,14 @@ the latency of each tree from the routed layout, and the SoC's tree must
 balance them. No run records the insertion delays of the released
 trees, so the views are their only source.
 
-On top-21 the latency that two talking registers do not share is
-366.3 ps, within the 400 ps of the specification, section 11.8. The
-skew between talking flops of ``core_clk`` is 49.4 ps against the
-specification's 42.4 ps, a listed miss (own check ``pairs_npa_top``,
-record revb-03-merge-spares). Its worst pair runs from
-``u_eng0.u_coef.part_tw_valid`` into ``u_part1``'s register
-``u_inputs.taps_write_q``, and all 99 pairs over the limit run from
-``u_eng0.u_coef``'s partition write registers into ``u_part0`` and
-``u_part1``, so the miss lies wholly inside the block. The pairs of
+Inside the block, each partition's clock pin takes a delay cell that
+levels the partition's port registers with the top registers that
+exchange data with them. On top-22 the latency that two talking
+registers do not share is 363.7 ps, within the 400 ps of the
+specification, section 11.8, and the skew between talking flops of
+``core_clk`` is 35.2 ps, within its 42.4 ps (own check
+``pairs_npa_top`` on the flat netlists of both levels, record
+top-08-talking-skew); revision B's netlists read the same. The pairs of
 ``axi_clk`` pass.
 
 5. Resets and modes
@@ -328,9 +328,9 @@ each partition and rail and adds the partition's own drop.
 Level                           Fed at                      Share   Share    VDD    VSS    Run
 ==============================  ==========================  ======  =======  =====  =====  ======================
 ``npa_part``                    via stacks under M8 straps  1.0%    6.3 mV   0.63%  0.58%  signoff-all-02
-``npa_top``, stacks joined      the bumps above             2.0%    12.6 mV  1.45%  1.38%  revb-03-merge-spares
-``npa_top``, router's solver    the bumps above             2.0%    12.6 mV  1.71%  1.63%  revb-03-merge-spares
-both, the stricter top model    the bumps, at u_part1       3.0%    18.9 mV  2.34%  2.22%  revb-03-merge-spares
+``npa_top``, stacks joined      the bumps above             2.0%    12.6 mV  1.45%  1.38%  top-08-talking-skew
+``npa_top``, router's solver    the bumps above             2.0%    12.6 mV  1.71%  1.63%  top-08-talking-skew
+both, the stricter top model    the bumps, at u_part1       3.0%    18.9 mV  2.34%  2.22%  top-08-talking-skew
 ==============================  ==========================  ======  =======  =====  =====  ======================
 
 8. Power
@@ -348,7 +348,7 @@ section 8.
 Part              Power at SS    Source
 ================  =============  ====================================================
 one partition     87.4 mW        signoff-all-02, npa_part-a, its sustained window
-whole block       398.2 mW       revb-03-merge-spares, npa_top-a, four partitions at 87.4 mW
+whole block       398.0 mW       top-08-talking-skew, npa_top-a, four partitions at 87.4 mW
 ================  =============  ====================================================
 
 At 0.63 V the whole block draws about 632 mA on each rail, about 23 mA
@@ -405,8 +405,8 @@ Note these limits of the views:
 * The netlist's fill and tap cells have no Liberty. A timing tool that
   reads the netlist without LEF reports them as empty boxes.
 
-``make handoff`` writes the views of runs part-30 and top-21 (revision
-A) and part-b-05 and top-b-06 (revision B). Those of release 1.2 came
+``make handoff`` writes the views of runs part-30 and top-22 (revision
+A) and part-b-05 and top-b-07 (revision B). Those of release 1.2 came
 from runs part-30, top-20, part-b-04 and top-b-04: the partition's
 views of revision A and the top's LEF are the same, and the other views
 of both tops differ (section 1). CI builds the views of both revisions
@@ -430,7 +430,7 @@ change 1 (``npa_part``,  row sums wrap modulo 2^32, and L0 is      a sample whos
                                                                    sum
 change 2 (``npa_top``)   taps truncated toward zero in the         taps rounded to nearest, ties away from
                          conversion to Q1.14                       zero
-top setup at SS          +34.3 ps (top-21, sign-off)               +27.8 ps (top-b-06, sign-off)
+top setup at SS          +20.0 ps (top-22, sign-off)               +14.9 ps (top-b-07, sign-off)
 routed layouts           ``build/npa_part``, ``build/npa_top``     ``build/npa_part_b``, ``build/npa_top_b``
 hand-off views           ``build/handoff/A``                       ``build/handoff/B``
 =======================  ========================================  ============================================
@@ -448,7 +448,7 @@ carried and holds L0 as an unsigned sum.
 ==============
 
 The items that the sign-off runs of these layouts (record
-revb-03-merge-spares) and the own checks leave open are listed in the
+top-08-talking-skew) and the own checks leave open are listed in the
 following table, each with its figure.
 
 ===========================  ====================================================================
@@ -459,18 +459,12 @@ Item                         State
                              joins each partition's supply terminal to one node of each of its
                              54 pin straps, all in the row through the middle of the
                              partition, so half of its 138.7 mA crosses one row of stacks and
-                             the command reads 5.07% VDD and 5.54% VSS (revb-03-merge-spares,
+                             the command reads 5.07% VDD and 5.54% VSS (top-08-talking-skew,
                              cause in record top-07-drop-cause). The own checks read the same
                              layout, resistances, feeds and power run: 1.45% VDD and 1.38% VSS
                              with the partition joined at its stacks, 1.71% and 1.63% in the
                              router's solver against the top's 2.0%, and 2.34% and 2.22% over
-                             both levels against 3% (revb-03-merge-spares).
-skew between talking flops   49.4 ps against 42.4 ps at the top (listed miss
-                             ``pairs_npa_top``, revb-03-merge-spares), from ``u_eng0.u_coef``'s
-                             partition write registers into ``u_part0`` and ``u_part1``. On
-                             top-20 it was 43.0 ps; three clock branches for the engines' port
-                             registers and two settings of the builder did not bring it under
-                             the limit there (top-06-skew-branch).
+                             both levels against 3% (top-08-talking-skew).
 drop stand-in on VDD         with the pins uncut the own check reads up to 3.0 mV more than the
                              command over the partitions' middle (33.6 against 31.9 mV at
                              u_part1) and within 0.12 mV of it on VSS. The cause is not found,
@@ -480,5 +474,5 @@ equivalence of revision B    the proof of revision B's partition netlist ends wi
                              again, up to three times (ci-02-equivalence-no-answer)
 DRC windows                  the command's DRC samples windows of the layout, 36 of 108 in
                              the partition and 171 of 852 in the top, and the rest of each
-                             layout is not checked by it (revb-03-merge-spares)
+                             layout is not checked by it (top-08-talking-skew)
 ===========================  ====================================================================

@@ -568,8 +568,8 @@ Revision B is built from revision A's routed databases (``make
 revision-b``). Each change rewires free spare cells only, on metal:
 no instance is added, moved or resized, and no layer below M1 changes.
 The changes are given in the following table, with the setup slack at
-SS in the flow (runs part-b-05 and top-b-06, records revb-02-l0-unsigned
-and revb-03-merge-spares).
+SS in the flow (runs part-b-05 and top-b-07, records revb-02-l0-unsigned
+and top-08-talking-skew).
 
 ==========================  ==========================================  =====  ====================  ==========
 Change                      Logic on spares                             Cells  Distance              Setup
@@ -578,13 +578,15 @@ Change                      Logic on spares                             Cells  D
                             bit, each lane from one group                      the valid register    +80.7 ps
 1, lane sum (partition)     field 0 bit 32 = AO22 of the old carry      5      3.0 to 4.2 um from    +67.6 ps
                             and maj(a31, b31, c31) outside row 64              the adder
-1, merge (top)              field 0's bit-32 adder fed from the         37,    within 3.2 um of the  +213.3 ps,
-                            capture registers' QN; L0 written with      35     sum registers         +233.4 ps
+1, merge (top)              field 0's bit-32 adder fed from the         37,    within 4.5 um of the  +136.7 ps,
+                            capture registers' QN; L0 written with      35     sum registers         +235.2 ps
                             2^33 added (prefix tree)
-1, normalization (top)      the negation's enable on a constant, bit    3,     3 to 18 um from the   +79.2 ps,
-                            41 from the QN, zero test AND ~bit 41       3      registers served      +75.5 ps
-2 (top)                     carry-in = AOI21(~s, ~g, NOR2(~s, ~g)),     16     up to 19.9 um from    +21.2 ps
-                            each tap from one group                            the carry chain
+1, normalization (top)      the negation's enable on a constant, bit    3,     0.6 to 12.1 um from   +74.2 ps,
+                            41 from the QN, zero test AND ~bit 41       3      the nearest of its    +67.8 ps
+                                                                               registers
+2 (top)                     carry-in = AOI21(~s, ~g, NOR2(~s, ~g)),     16     up to 16.5 um from    +6.9 ps
+                            each tap from one group                            a carry-in's first
+                                                                               load
 ==========================  ==========================================  =====  ====================  ==========
 
 The figures of the top are those of engines 0 and 1. The merge's part
@@ -884,12 +886,12 @@ as DC. The windows' power is given in the following table.
 Level and window                           Power at SS   Run
 =========================================  ============  ================================
 partition, its sustained window            87.4 mW       signoff-all-02, npa_part-a
-block, its sustained window                398.2 mW      revb-03-merge-spares, npa_top-a
+block, its sustained window                398.0 mW      top-08-talking-skew, npa_top-a
 partition, the top bench's whole workload  67.9 mW       signoff-part-a-05 (earlier)
 =========================================  ============  ================================
 
 The block's figure is the top's own cells and SRAMs over the top's
-window (48.6 mW on top-21) with each partition at the 87.4 mW of its own window,
+window (48.4 mW on top-22) with each partition at the 87.4 mW of its own window,
 the most that a partition's lanes can draw. The earlier figure is the
 average over the top bench's whole workload, in which the lanes are
 gated or idle for most of the time, and is no longer used.
@@ -966,19 +968,26 @@ skew between talking flops, axi_clk             not measured   1.3 ps         84
 The west pin is run top-14, the middle pin run top-17. The insertion at
 the tree stage is the nominal delay from the port to the top's own
 registers. It is no longer held to a limit, because the part of it that
-two talking registers share is given back by CRPR. The largest
-latency not shared runs from ``u_eng1.u_coef.coef_data[0]`` into a
+two talking registers share is given back by CRPR. On run top-17 the
+largest latency not shared runs from ``u_eng1.u_coef.coef_data[0]`` into a
 lane-0 accumulator register of ``u_part1``, and the largest skew from
 ``u_eng1.u_coef.part_tw_data[17]`` into ``u_part2``'s taps input
-register. The same tree with the routing of run top-16 gave 49.9 ps of
-skew, and 45.4 ps on a second global placement (seed 2), so the margin
-on skew is small. The tree builder keeps back 43 to 46 ps for
-legalization and routing, which takes up any bound below about 55 ps,
-and skew on purpose changes nothing, so its own spread sets the figure.
-On the final layout (run top-21) the skew between talking flops is 49.4
-ps, from ``u_eng0.u_coef.part_tw_valid`` into ``u_part1``'s taps input
-register, and the latency not shared 366.3 ps. The skew is a listed miss
-(records top-06-skew-branch and revb-03-merge-spares).
+register. The tree builder balances the top's registers against a
+partition's clock pin plus the latest latency inside it, while the
+partition's port registers, registered next to its pins, arrive near
+the earliest; its own spread between branches then falls on the pairs
+across a partition's edge. The top's clock stage therefore levels each
+partition's clock pin with the top registers that talk to it (delay
+cells before the pin, from the routed partition's port latencies), and
+its routing stage, on the first extracted wires, levels the registers
+that drive the partitions' resets and the merge registers' leaves in
+the same way. On the final layout (run top-22) the skew between talking
+flops is 35.2 ps, from ``u_eng1.u_lms.part_tgt_tap`` into ``u_part3``'s
+target registers and from ``u_reset.core_reset_n`` into
+``u_eng0.u_regs.rs_rdata``, and the latency not shared 363.7 ps; the
+same flow on a second placement reads 37.1 ps and 377.5 ps. Revision
+B's metal-only changes leave the tree as it is (record
+top-08-talking-skew).
 
 12. Speed grade 1.25 GHz
 ========================
@@ -1079,7 +1088,8 @@ the latest latency inside it, while the partition's registers that talk
 to the top are its port registers, which the partition's tree reaches
 earlier (228.2 ps on average against 232.3 ps over all registers, and
 223.6 to 234.0 ps against 223.6 to 244.8 ps). The grade's top therefore
-levels its tree to the registers that talk across it (record
+levels its tree to the registers that talk across it, in the steps that
+revision A's top takes as well (section 11.8; record
 g125-03-skew-and-drop):
 
 1. At the tree stage each partition's clock pin takes the delay cells

@@ -253,11 +253,13 @@ whole run was made again ahead of its top. The whole run of top-b-07a
 Run                              Verdict (last line)
 ===============================  =================================================================
 npa_part-a, whole, --record      SIGNOFF PASS, 28 passed (record not applicable)
+npa_part-a, release              SIGNOFF PASS, 29 passed
 npa_top-a, whole, --record       SIGNOFF OPEN, 28 passed; open: ir (record not applicable)
 npa_top-a, release               SIGNOFF FAIL, 29 passed; failed: ir
 npa_part-b, whole, --record      SIGNOFF PASS, 29 passed
 npa_top-b, whole, --record       SIGNOFF OPEN, 29 passed; open: ir
 npa_top-b, release               SIGNOFF FAIL, 30 passed; failed: ir
+npa_part-b, release              SIGNOFF PASS, 30 passed
 ===============================  =================================================================
 
 The partitions' figures written by ``--record`` equal those already in
@@ -284,9 +286,15 @@ check and bar passed at both revisions.
 8. Not run
 ==========
 
-The release runs of ``npa_part-a`` and ``npa_part-b`` were not made
-again: the partitions' layouts did not change, and their release runs of
-record revb-03-merge-spares stand (PASS, 29 and 30 passed). The grade
-was not rebuilt or signed off again and stays deferred. ``make signoff``
-as one command was not run; its runs were made one by one as listed
-above, in the same build folder.
+The grade was not rebuilt or signed off again and stays deferred.
+``make signoff`` as one command was not run; its runs were made one by
+one as listed above, in the same build folder.
+
+9. CI rehearsal
+===============
+
+``.ci/run`` on a clean clone of commit fe4266a with an empty HOME:
+``ci: 77 passed, 0 failed`` (the grade's job ``22 passed, 0 failed``),
+80 minutes, exit 0; it rebuilt top-22 and read 35.2 ps. Again on commit
+00eb116, after revision B's held-neighbour route: ``ci: 77 passed, 0
+failed`` (grade 22 passed), 70 minutes, exit 0.
