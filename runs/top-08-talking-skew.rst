@@ -297,4 +297,6 @@ one as listed above, in the same build folder.
 ``ci: 77 passed, 0 failed`` (the grade's job ``22 passed, 0 failed``),
 80 minutes, exit 0; it rebuilt top-22 and read 35.2 ps. Again on commit
 00eb116, after revision B's held-neighbour route: ``ci: 77 passed, 0
-failed`` (grade 22 passed), 70 minutes, exit 0.
+failed`` (grade 22 passed), 70 minutes, exit 0. Last on commit fddf660,
+which adds the documents and records of this round: ``ci: 77 passed, 0
+failed`` (grade 22 passed), 62 minutes, exit 0.
